@@ -11,6 +11,18 @@ read_constraints func
 set_wires
 set block [ord::get_db_block]
 
+# Every signal net is routed again below and antenna repair then places its own diodes, so the
+# last round's diodes go first: legalizing kept three of them across a fence's edge in run R2's
+# second round (DPL-0033)
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+    odb::dbInst_destroy $inst
+    incr diodes
+  }
+}
+puts "ECO: $diodes antenna diodes removed"
+
 # Extract the routed wires
 write_corner_parasitics ${eco_output}_before
 
@@ -19,8 +31,15 @@ remove_fillers
 
 # Read the extracted wires back for each corner, since the extractor annotates one alone, with
 # the corner's capacitance scale. Nets that the repair changes are estimated from placement.
+# Placement estimates read the new long nets short: in run R2, the worst path's new fanout nets
+# carried 1.6 to 1.8 times their estimated capacitance once routed, and the path lost 1.6 ns.
+# Estimate with the wire capacitance scaled up, and bound slew for the repair, so that a long
+# net gets a driver that its routed wire does not slow by much.
+set_wire_rc -signal -resistance $eco_wire_resistance -capacitance [expr {$eco_wire_capacitance * $eco_wire_scale}]
 estimate_parasitics -placement
 read_corner_parasitics ${eco_output}_before
+set_max_transition $eco_max_transition [current_design]
+puts "ECO: [sta::max_slew_violation_count] pins over $eco_max_transition ns of slew before the repair"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -43,6 +62,9 @@ if {[remove_buffer_chains $buffer_chain_length]} {
 # left slew over the limit at the output ports' buffers after placement (run R1): repair again
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+puts "ECO: [sta::max_slew_violation_count] pins over $eco_max_transition ns of slew after the repair"
+report_worst_slack -max
+report_worst_slack -min
 
 # Let the new cells join the fence they fall in: 13 hold buffers in the hit band found no site
 # outside it in run R2 (DPL-0036). Then legalize with every cell that the repair left as it was

@@ -2,27 +2,30 @@
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 
-load_stage 6_1_fill
+# Run before each functional round, from the last round's database
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+load_stage $eco_input
 set ::clock_tree_built 1
 read_constraints shift
 set_wires
 
 # Extract the routed wires and read them back for each corner, with changed nets estimated from placement
-write_corner_parasitics 6_2_eco_shift
+write_corner_parasitics $eco_output
 remove_fillers
 estimate_parasitics -placement
-read_corner_parasitics 6_2_eco_shift
+read_corner_parasitics $eco_output
 report_worst_slack -max
 report_worst_slack -min
 
 # Repair the paths that only shift times, such as the reset pins' bypass to every register's
 # reset, which the functional repair never sees. The functional ECO that follows routes again.
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_shift_hold_margin
 report_worst_slack -max
 report_worst_slack -min
 detailed_placement
 global_connect
 check_placement -verbose
 
-save_stage 6_2_eco_shift
+save_stage $eco_output

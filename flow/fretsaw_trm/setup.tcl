@@ -105,7 +105,22 @@ set hold_margin 0.05
 # F7, 80% of the sinks, and left setup at -0.67 ns after repair.
 set eco_setup_margin 0.2
 set eco_hold_margin 0.1
-set eco_skew_target 0.45
+# The first round's trim left clk_core skew at 0.512 ns once routed again (run R2): aim lower
+set eco_skew_target 0.42
+# The shift round comes before the functional round's trim, which delays early leaves and so takes
+# hold slack from shift paths that end there (scan_in[12] lost it in run R2): a wider margin
+set eco_shift_hold_margin 0.15
+# Placement estimates of the nets that the repair changes: the platform's signal wire, with its
+# capacitance scaled. On run R2's routed wires, two-pin nets carried 0.15 to 0.21 fF per um of
+# bounding box at nominal, 1.12 times that at the slow corner, and the worst path's new fanout
+# nets 1.6 to 1.8 times their estimate, since they detour round the SRAMs.
+set eco_wire_resistance 2.07259e-03
+set eco_wire_capacitance 1.73072e-04
+set eco_wire_scale 1.4
+# Slew bound for the ECO's repair, under Liberty's 2.5 ns at the slow corner: run R2's worst paths
+# ran through single-strength fanout buffers with 1.0 to 1.7 ns of slew on long nets, where 10 to
+# 20% more capacitance after routing cost a nanosecond. 3,419 pins exceeded 0.8 ns on its final wires.
+set eco_max_transition 0.8
 # Clock pins over this slew at the slow corner on extracted wires get a buffer beside them. Sign-off
 # bounds clock-pin slew at 150 ps at the typical corner, and the long tree wires behind such pins
 # read about 5% more slew at the slow corner than at the typical one (run R1).
