@@ -90,30 +90,30 @@ reason = "address bits 1:0 are ignored, since only word accesses are defined, an
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_acknowledge", "core_loaded", "core_request", "g_bank[*].u_bank_stage.u_fifo.read_binary", "g_bank[*].u_bank_stage.u_fifo.read_gray", "g_bank[*].u_bank_stage.u_fifo.u_write_pointer_sync.d", "hit_acknowledge", "hit_loaded", "hit_request", "u_trigger_queue.time_gray", "u_trigger_queue.u_fifo.read_binary[4]", "u_trigger_queue.u_fifo.read_gray", "u_trigger_queue.u_fifo.u_write_pointer_sync.d"]
+from = ["u_settings_core.acknowledge", "u_settings_core.loaded", "u_ahb_regs.core_request", "g_bank[*].u_bank_stage.u_fifo.read_binary", "g_bank[*].u_bank_stage.u_fifo.read_gray", "g_bank[*].u_bank_stage.u_fifo.write_binary", "g_bank[*].u_bank_stage.u_fifo.write_gray", "u_settings_hit.acknowledge", "u_settings_hit.loaded", "u_ahb_regs.hit_request", "u_trigger_queue.time_gray", "u_trigger_queue.u_fifo.read_binary[4]", "u_trigger_queue.u_fifo.read_gray", "u_trigger_queue.u_fifo.write_binary[4]", "u_trigger_queue.u_fifo.write_gray"]
 reason = "Gray-coded FIFO pointers and time base, and the settings and counter request, load and acknowledge levels, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_reset_register.released", "u_reset_register.u_release.stage1"]
+to = ["u_reset_register.u_release.stage2", "u_reset_register.u_release.stage1"]
 reason = "asynchronous reset pin, asserted directly and released through the hclk domain's reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_hit_n"]
-to = ["u_reset_hit.released", "u_reset_hit.u_release.stage1", "u_reset_hit_to_core.u_foreign.stage1", "u_reset_hit_to_register.u_foreign.stage1"]
+to = ["u_reset_hit.u_release.stage2", "u_reset_hit.u_release.stage1", "u_reset_hit_to_core.u_foreign.stage1", "u_reset_hit_to_register.u_foreign.stage1"]
 reason = "asynchronous reset pin, released through the clk_hit reset synchronizer and carried to the other domains through reset bridges"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_reset_core.released", "u_reset_core.u_release.stage1", "u_reset_core_to_hit.u_foreign.stage1", "u_reset_core_to_register.u_foreign.stage1"]
+to = ["u_reset_core.u_release.stage2", "u_reset_core.u_release.stage1", "u_reset_core_to_hit.u_foreign.stage1", "u_reset_core_to_register.u_foreign.stage1"]
 reason = "asynchronous reset pin, released through the clk_core reset synchronizer and carried to the other domains through reset bridges"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_stopped"]
+from = ["u_reset_stop.core_stopped"]
 reason = "the FIFO read sides' stop flag, which clears only the write side's synchronizer chains while a reset of clk_hit holds the exported pointers"
 
 [[crossing]]
@@ -124,24 +124,24 @@ reason = "each clock controller's pulse-done flag, which reaches only its scan_c
 
 [[crossing]]
 scheme = "qualified"
-from = ["hit_snapshot", "core_snapshot"]
+from = ["u_settings_hit.snapshot", "u_settings_core.snapshot"]
 to = ["u_ahb_regs.hit_counters", "u_ahb_regs.core_counters"]
 reason = "counter snapshots, held while the request and acknowledge handshake passes its synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["hit_transfer", "core_transfer"]
-to = ["block_enable", "channel_enable", "core_settings"]
+from = ["u_ahb_regs.hit_transfer", "u_ahb_regs.core_transfer"]
+to = ["block_enable", "u_settings_hit.settings", "u_settings_core.settings"]
 reason = "settings words, held while the request and acknowledge handshake passes its synchronizers"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_trigger_queue.u_fifo.storage", "g_bank[*].u_bank_stage.u_fifo.storage"]
-to = ["trigger_head", "trigger_next", "g_bank[*].u_bank_stage.word", "g_bank[*].u_bank_stage.word_channel"]
+to = ["u_trigger_queue.u_fifo.head_entry", "u_trigger_queue.u_fifo.following_entry", "g_bank[*].u_bank_stage.word", "g_bank[*].u_bank_stage.word_channel"]
 reason = "FIFO words, read only once the synchronized Gray write pointer shows them"
 
 [[crossing]]
 scheme = "other"
 to = ["scan_out"]
-from = ["u_trigger_queue.u_fifo.storage", "g_bank[*].u_bank_stage.u_fifo.storage", "g_bank[1].u_ring_buffer.write_pointer[27]", "g_bank[2].u_bank_stage.u_fifo.write_open", "g_bank[3].u_match_bank.queue_entry[86]", "g_bank[4].g_channel[0].u_hit_encoder.hit[8]", "g_bank[5].u_match_bank.fixed_hit[0]", "g_bank[6].g_channel[0].u_hit_encoder.elapsed[0]", "g_bank[7].u_match_bank.read_pointer[6]", "g_bank[7].u_match_bank.read_word[10]", "u_count_unpaired.bits_register[2]", "u_derandomizer.stage_data[22]", "u_formatter.skid_entry[127]", "u_settings_core.counts[14]", "u_ahb_regs.channel_enable[31]"]
+from = ["u_trigger_queue.u_fifo.storage", "g_bank[*].u_bank_stage.u_fifo.storage", "g_bank[*].g_channel[*].u_hit_encoder.hit", "g_bank[1].u_match_bank.current_pointer[1]", "g_bank[2].u_bank_stage.u_fifo.held_history[4]", "g_bank[2].u_match_bank.queue_entry[0]", "g_bank[3].u_match_bank.out_data[13]", "g_bank[6].g_channel[2].u_hit_encoder.open_time[16]", "g_bank[7].u_match_bank.fixed_hit[25]", "g_bank[7].u_ring_buffer.write_pointer[13]", "u_formatter.skid_entry[30]", "u_settings_core.g_counter[3].count[11]", "u_settings_hit.g_counter[0].count[10]", "u_trigger_queue.u_fifo.head_select[6]", "u_ahb_regs.channel_enable[31]"]
 reason = "scan chain tails to the scan outputs, which the tester reads on scan_clk in shift; the outputs are not used in functional operation or during the capture pulses"
