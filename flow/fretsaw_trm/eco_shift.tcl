@@ -24,6 +24,9 @@ repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
 repair_timing -hold -hold_margin $eco_shift_hold_margin
 report_worst_slack -max
 report_worst_slack -min
+# Let cells join the fence they lie in before legalizing: 16 of the first round's hold buffers in
+# the hit band found no site in the second round's shift repair of run R3 (DPL-0036)
+join_regions
 detailed_placement
 global_connect
 check_placement -verbose
