@@ -23,6 +23,42 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $diodes antenna diodes removed"
 
+# The last round's repair moved some buffers' loads to others and left them driving diodes alone. With
+# the diodes gone their outputs drive nothing, and the router stops on such a pin (DRT-0222, run R3):
+# remove each combinational cell whose output drives nothing, until none is left
+set dead_cells 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential]} {
+      continue
+    }
+    set outputs {}
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+        lappend outputs $net
+        if {$net ne "NULL"} {
+          incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+      }
+    }
+    if {[llength $outputs] == 1 && $loads == 0} {
+      set net [lindex $outputs 0]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+      incr dead_cells
+      set found 1
+    }
+  }
+}
+puts "ECO: $dead_cells cells removed that drove nothing"
+
 # Extract the routed wires
 write_corner_parasitics ${eco_output}_before
 
@@ -100,6 +136,15 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $rerouted nets to route again"
+set lone {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+    lappend lone [$net getName]
+  }
+}
+if {[llength $lone]} {
+  puts "ECO: [llength $lone] nets with a single pin: [lrange $lone 0 9]"
+}
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
