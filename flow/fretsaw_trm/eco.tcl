@@ -25,7 +25,7 @@ puts "ECO: $diodes antenna diodes removed"
 
 # The last round's repair moved some buffers' loads to others and left them driving diodes alone. With
 # the diodes gone their outputs drive nothing, and the router stops on such a pin (DRT-0222, run R3):
-# remove each combinational cell whose output drives nothing, until none is left
+# remove each combinational cell whose output net has no load, until none is left
 set dead_cells 0
 set found 1
 while {$found} {
@@ -46,7 +46,8 @@ while {$found} {
         }
       }
     }
-    if {[llength $outputs] == 1 && $loads == 0} {
+    # Only an output net without loads: the tree's dummy loads have no output net, and stay
+    if {[llength $outputs] == 1 && [lindex $outputs 0] ne "NULL" && $loads == 0} {
       set net [lindex $outputs 0]
       odb::dbInst_destroy $inst
       if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
