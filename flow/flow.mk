@@ -36,7 +36,7 @@ grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
 fill: $(RESULTS)/6_1_fill.odb
 finish: $(RESULTS)/6_final.gds
-eco: $(RESULTS)/6_4_eco.odb
+eco: $(RESULTS)/6_3_eco.odb
 
 # Stages
 $(RESULTS)/1_synth.v: $(RTL) $(DESIGN_JSON) flow/lib/synth.tcl flow/$(DESIGN)/setup.tcl
@@ -71,7 +71,7 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/lib/detail_route.tcl flow/
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_2_route.odb flow/lib/fill.tcl
 	$(call run_openroad,flow/lib/fill.tcl,6_1_fill)
 
-# Three ECO rounds, each a shift-mode repair and then a functional one that routes the block again
+# Two ECO rounds, each a shift-mode repair and then a functional one that routes the block again
 $(RESULTS)/6_2_eco_shift.odb: $(RESULTS)/6_1_fill.odb flow/$(DESIGN)/eco_shift.tcl
 	export ECO_INPUT=6_1_fill ECO_OUTPUT=6_2_eco_shift; $(call run_openroad,flow/$(DESIGN)/eco_shift.tcl,6_2_eco_shift)
 
@@ -84,13 +84,7 @@ $(RESULTS)/6_3_eco_shift.odb: $(RESULTS)/6_2_eco.odb flow/$(DESIGN)/eco_shift.tc
 $(RESULTS)/6_3_eco.odb: $(RESULTS)/6_3_eco_shift.odb flow/$(DESIGN)/eco.tcl flow/lib/antenna_repair.tcl
 	export ECO_INPUT=6_3_eco_shift ECO_OUTPUT=6_3_eco; $(call run_openroad,flow/$(DESIGN)/eco.tcl,6_3_eco)
 
-$(RESULTS)/6_4_eco_shift.odb: $(RESULTS)/6_3_eco.odb flow/$(DESIGN)/eco_shift.tcl
-	export ECO_INPUT=6_3_eco ECO_OUTPUT=6_4_eco_shift; $(call run_openroad,flow/$(DESIGN)/eco_shift.tcl,6_4_eco_shift)
-
-$(RESULTS)/6_4_eco.odb: $(RESULTS)/6_4_eco_shift.odb flow/$(DESIGN)/eco.tcl flow/lib/antenna_repair.tcl
-	export ECO_INPUT=6_4_eco_shift ECO_OUTPUT=6_4_eco; $(call run_openroad,flow/$(DESIGN)/eco.tcl,6_4_eco)
-
-$(RESULTS)/6_final.odb: $(RESULTS)/6_4_eco.odb flow/lib/final.tcl
+$(RESULTS)/6_final.odb: $(RESULTS)/6_3_eco.odb flow/lib/final.tcl
 	$(call run_openroad,flow/lib/final.tcl,6_final)
 
 # Stream out with a run-time copy of the platform's layer technology that names the LEFs and the layer map
