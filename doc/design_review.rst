@@ -108,7 +108,9 @@ later shrunk to 2,814 x 2,010 um).
        1.5 ns before the mean of the fast trees, past the 1.2 ns allowed.
      - medium
      - The ``hclk`` test branch is delayed to match the fast trees.
-     - Sign-off clocks check in ``shift`` at both corners.
+     - Sign-off clocks check in ``shift`` at every corner: every item passed
+       on run R2 (the ``hclk`` tree and each controller's select registers
+       delayed to the fast trees' mean by the shift stage).
    * - S1
      - After ``rst_hit_n`` alone, old hits in the ring buffers read 1,800
        bunches ahead of the new time base, ended their channels and were sent

@@ -119,3 +119,110 @@ legalization moved routed cells and the router stopped (segmentation fault),
 and a retrial stopped in antenna repair on three diodes across a fence's
 edge (DPL-0033), which the fallback legalization, moving only new diodes,
 could not mend.
+
+R3: a second ECO round on R2's routed block
+-------------------------------------------
+
+R3 started from R2's databases up to its first functional ECO round
+(``6_2_eco``, commit 957da3a's scripts) and ran the second round of the
+main line, now ``6_3_eco_shift`` and ``6_3_eco``, with the scripts of commit
+COMMIT (8 threads). A rebuild from the committed files runs the first
+round with these scripts too, which no run here has done. The second round
+differs from R2's first in what R2 showed:
+
+- it removes the last round's antenna diodes before the repair, since every
+  net is routed again and antenna repair places its own; then it removes the
+  four single-strength buffers whose loads an earlier repair had moved away,
+  which drove diodes alone (the router stopped on their pins, DRT-0222, in
+  R3's first try);
+- nets that the repair changes are estimated with the platform's signal
+  wire at 1.4 times its capacitance, and the repair bounds slew at 0.8 ns
+  (3,030 pins over it before the repair, 84 after);
+- the skew trim aims at 0.42 ns, and the shift round before it repairs hold
+  with 0.15 ns of margin;
+- the shift round lets cells join their fences before it legalizes: in R3's
+  first try, 16 of the first round's hold buffers in the hit band found no
+  site (DPL-0036).
+
+R3's figures, slow corner unless stated, on the extracted wires with the
+corner's capacitance scale:
+
+- The second round started from -1.18 ns of setup and -0.02 ns of hold.
+  Repair design then sized 648 cells and added 1,200 buffers on 778 nets; the
+  repair's own estimate, with the scaled wires, ended at -0.52 ns on the
+  Gray-to-binary chain into ``u_trigger_queue.now_bunch``. Legalization
+  moved 2,253 new or resized cells, at most 283 um.
+- Final: 78,397 standard cells, 1,305,145 um2 of cells and 866,400 um2 of
+  SRAMs in the core L of 4,139,387 um2 (utilization 52.5%).
+- The flow's final report: ``clk_hit`` WNS -0.079 ns (TNS -0.135 ns),
+  ``clk_core`` -0.074 ns (TNS -0.346 ns); the worst hold is -0.0005 ns on
+  ``clk_core`` at the fast corner. Routed, the Gray-to-binary chain came out
+  at -0.074 ns, better than its estimate.
+- ``make clock-check``: ``clk_hit`` insertion 1.943 to 2.354 ns (skew
+  0.411 ns), ``clk_core`` 3.039 to 3.500 ns (skew 0.462 ns, which meets);
+  the check fails ``clk_core`` insertion, printed as 3.500 ns, over the
+  3.5 ns limit.
+- Own checks on the final netlist: scan shift simulation of the 16 chains
+  (after the scan chain report from the placement stage was copied into the
+  build folder, which the restart had left out), OCC simulation, the
+  latency bench (51.93 ns at most, limit 70 ns) and the hand-off views
+  pass; each fault run fails as it must.
+
+R3's sign-off (``signoff run --record``, ``runs/signoff.csv``):
+
+- slack: setup -0.079 ns in ``func`` and ``capture`` at the slow corner,
+  11 endpoints, 0.48 ns in all (worst
+  ``u_trigger_queue.u_fifo.u_read_pointer_sync.stage2[4]`` to
+  ``u_trigger_queue.u_fifo.storage[13][19]``, then the Gray-to-binary chain
+  and one derandomizer path); hold -0.0005 ns at the fast corner on one
+  endpoint (``g_bank[6].u_match_bank.read_pointer[10]`` to its SRAM's
+  ``B_ADDR[3]``). Recovery, removal and shift-mode hold now meet.
+- electrical: five SRAM data outputs over their 64 fF limit at the slow
+  corner (worst ``g_bank[0]`` ``B_DOUT[1]``, 80.6 fF), two at the typical
+  and one at the fast; and seven ``scan_in`` ports that meet a chain's
+  first scan input with no buffer between, since the chains are stitched
+  after the ports are buffered.
+- antenna: one net over the rule, ``u_trigger_queue.time_held_history[1]``
+  on Metal2 at a scan input (ratio 280.7 against 200); the flow's own check
+  also left one net over after three repair rounds.
+- Every other check passed: 25 in all, DRC and LVS among them; static IR
+  drop 1.60% on VSS and 0.07% on VDD; 122.2 mW on the bench's workload.
+  ``SIGNOFF FAIL``: failed antenna; open slack and electrical.
+
+R4: a third round, left out of the main line
+--------------------------------------------
+
+R4 ran the same round once more on R3's ``6_3_eco`` (commit 51042cc,
+8 threads): 207 pins over 0.8 ns of slew and -0.08 ns of setup before the
+repair, 98 pins over it after. Its antenna repair left no net over the
+rule, and ``clk_hit`` met; but the flow's final report read ``clk_core``
+setup at -0.109 ns (the Gray-to-binary chain, then -0.052 ns on the trigger
+FIFO's head), hold at -0.050 ns at the fast corner, and five pins a few
+picoseconds over the slow corner's slew limit, with 78,562 cells
+(1,308,583 um2). It was not signed off, and the main line returned to two
+rounds, as R3 ran.
+
+A patch stage that kept the routed wires
+----------------------------------------
+
+A stage that would buffer the ``scan_in`` ports, size cells for setup and
+repair hold on R3's routed block, and route only the nets it touched, was
+tried on R3's ``6_3_eco`` and left out of the flow. The router refused 39
+kept wires with short diagonal pieces at the SRAMs' pins and at a port
+(DRT-1010); with those nets and every other net on an SRAM pin or a port
+routed again as well (3,471 nets), its first pass counted 373,083
+violations, against 24,608 in R3's full routing, and the trial was
+stopped. The functional rounds therefore route every net again, as before.
+
+What limits the remaining setup
+-------------------------------
+
+The Gray-coded time base crosses into ``clk_core`` through a two-flop
+synchronizer and is turned into binary by the reduction XORs that the RTL
+writes per bit (``u_trigger_queue``); synthesis shares them into one chain
+of 22 XOR gates, about 6 ns of logic at the slow corner against the 7.27 ns
+period. The skew trim and sizing brought it from -0.25 ns (R2) to
+-0.074 ns (R3), but it stays within a few tens of picoseconds of the
+limit whatever the routing. A balanced XOR tree, or a pipeline register
+after the synchronizer, would give it slack, but both change the netlist
+ahead of placement, and no run here has made that change.

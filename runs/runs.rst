@@ -170,6 +170,36 @@ A dash marks a figure that was not measured at that stage.
      - 0
      - 1,271,865
      - ``f4_shrink_route_eco.rst``
+   * - R1
+     - 14e75dc
+     - global route
+     - \-
+     - -0.634/\-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``r1_r2_rebuild_and_eco.rst``
+   * - R2
+     - 957da3a
+     - GDS, sign-off
+     - 0.000/0
+     - -1.075/-27.0
+     - +0.04
+     - 0
+     - 0
+     - 1,274,805
+     - ``r1_r2_rebuild_and_eco.rst``
+   * - R3
+     - 86c3a88
+     - GDS, sign-off
+     - -0.079/-0.14
+     - -0.074/-0.35
+     - -0.0005
+     - 0
+     - 0
+     - 1,305,145
+     - ``r1_r2_rebuild_and_eco.rst``
 
 C1 ran the RTL of P1 and P2, from before the timing restructure, through
 every stage to learn what the later stages cost. Its timing is not a result
@@ -177,4 +207,6 @@ of the current RTL. S1's area is the synthesized standard-cell area without
 the mapper's buffers, and the other rows give placed or routed cell area.
 F1 to F6 take run P4's synthesized netlist (same RTL and synthesis
 settings). Routed rows give the flow's own report on the extracted wires;
-sign-off's figures for F6 stand in the README and ``signoff/pending``.
+R1 to R3 read the same RTL and synthesis settings as F6 but keep the
+registers' names through synthesis; R3 continues R2's databases. Sign-off's
+figures for R3 stand in the README and ``signoff/pending``.
