@@ -1,7 +1,8 @@
 // Dual-clock FIFO with Gray pointers
 module async_fifo #(
   parameter int WIDTH = 34,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter bit REGISTERED_FULL = 1'b0
 ) (
   // write side
   input  logic             write_clk,
@@ -81,10 +82,36 @@ module async_fifo #(
   end
 
   assign write_held        = !write_open;
-  assign full              = write_held
-                             || write_gray == {~read_gray_in_write[POINTER_WIDTH-1:POINTER_WIDTH-2], read_gray_in_write[POINTER_WIDTH-3:0]};
   assign write_push        = write_valid && !full;
   assign write_binary_next = write_binary + 1'b1;
+
+  // The registered flag compares the pointer's next value with the read
+  // pointer as synchronized now, one cycle older than the combinational flag
+  // sees it. It can therefore stay set one cycle longer, never clear early,
+  // and it keeps the compare out of the paths to the storage enables.
+  generate
+    if (REGISTERED_FULL) begin : g_registered_full
+      logic [POINTER_WIDTH-1:0] write_gray_following;
+      logic                     full_following;
+
+      assign write_gray_following = pointer_clear ? '0
+                                  : write_push    ? write_binary_next ^ (write_binary_next >> 1)
+                                  :                 write_gray;
+      assign full_following       = write_clear
+                                    || write_gray_following == {~read_gray_in_write[POINTER_WIDTH-1:POINTER_WIDTH-2], read_gray_in_write[POINTER_WIDTH-3:0]};
+
+      always_ff @(posedge write_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+          full <= 1'b1;
+        end else begin
+          full <= full_following;
+        end
+      end
+    end else begin : g_combinational_full
+      assign full = write_held
+                    || write_gray == {~read_gray_in_write[POINTER_WIDTH-1:POINTER_WIDTH-2], read_gray_in_write[POINTER_WIDTH-3:0]};
+    end
+  endgenerate
 
   // The stop indication lags the read side. Just after one reset ends and
   // another begins it can still show the earlier stop while the read side

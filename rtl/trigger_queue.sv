@@ -115,8 +115,9 @@ module trigger_queue (
 
   // queue the stamped trigger
   async_fifo #(
-    .WIDTH (49),
-    .DEPTH (16)
+    .WIDTH           (49),
+    .DEPTH           (16),
+    .REGISTERED_FULL (1'b1)
   ) u_fifo (
     .write_clk    (hit_clk),
     .write_rst_n  (hit_rst_n),
@@ -174,11 +175,16 @@ module trigger_queue (
     .q     (time_gray_in_core)
   );
 
-  // convert to binary
+  // Convert to binary with a parallel suffix XOR, five gates deep. Each bit
+  // reduced on its own was shared by synthesis into a chain of 21 gates that
+  // missed setup at the slow corner.
   always_comb begin
-    for (int i = 0; i < 22; i++) begin
-      time_binary_in_core[i] = ^(time_gray_in_core >> i);
+    logic [21:0] partial;
+    partial = time_gray_in_core;
+    for (int distance = 1; distance < 22; distance *= 2) begin
+      partial = partial ^ (partial >> distance);
     end
+    time_binary_in_core = partial;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

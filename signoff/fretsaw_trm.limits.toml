@@ -88,3 +88,11 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_trigger"
 max = 32
+
+# Outline at RTL freeze: the L whose core holds the frozen design's cells and SRAMs
+# (1.305 mm2 + 0.866 mm2, routed block of run R3) at 52% utilization, bounding box
+# 1.4:1 with the lower-left quarter notched and the core 10 um inside the die:
+# 2,824 x 2,017 um
+[[goal]]
+figure = "die_area_um2"
+max = 5700000

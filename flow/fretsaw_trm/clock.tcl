@@ -50,6 +50,11 @@ foreach controller {u_occ_hit u_occ_core} {
   }
 }
 
+# The tree puts each port's first buffer at its sinks' middle. The clk_core pin lies 840 um from
+# its controller, and the port's own net then carried 345 fF and 0.78 ns to that buffer's output
+# (run R3). Drive that net from a buffer at the pin instead. clk_hit's controller sits at its pin.
+buffer_clock_port clk_core $clock_root_buffer
+
 # Trim the skew on the platform's wire model, as the stages after the tree judge it
 set_wires
 trim_clock_skew $clock_skew_target $clock_trim_rounds $clock_trim_buffer 1 clock_trim

@@ -99,6 +99,7 @@ if {[remove_buffer_chains $buffer_chain_length]} {
 # left slew over the limit at the output ports' buffers after placement (run R1): repair again
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+repair_macro_input_hold $sram_master $macro_hold_margin $macro_setup_room $hold_delay_cell 2 0 ${eco_output}_macro_hold
 puts "ECO: [sta::max_slew_violation_count] pins over $eco_max_transition ns of slew after the repair"
 report_worst_slack -max
 report_worst_slack -min

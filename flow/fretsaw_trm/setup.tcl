@@ -79,6 +79,8 @@ set place_density 0.60
 set utilization_target 52.0
 set tie_separation 5.0
 set port_buffer sg13g2_buf_4
+# Buffers at the SRAM read-data pins, whose limit is 64 fF
+set macro_output_buffer sg13g2_buf_4
 
 # Clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -98,6 +100,11 @@ set shift_clock_delay_cell sg13g2_dlygate4sd3_1
 set shift_clock_max_cells 12
 set setup_margin 0.05
 set hold_margin 0.05
+# SRAM inputs need up to 0.85 ns of hold, and routing the block again moved one address pin by
+# 0.1 ns past the ECO's margin (run R3): give them a wider margin while setup has room
+set macro_hold_margin 0.25
+set macro_setup_room 1.0
+set hold_delay_cell sg13g2_dlygate4sd3_1
 
 # ECO on the routed block. Routing the block again after the repair moved slack by up to 0.7 ns
 # and clk_core skew from 0.40 to 0.57 ns (run F6), so the ECO aims at wider setup and hold

@@ -439,3 +439,128 @@ proc trim_clock_skew {target rounds buffer estimate prefix} {
   puts "Clock trim: $trims buffers"
   return $trims
 }
+
+# Put a buffer beside each input port that still drives a cell input directly. buffer_ports passes
+# over the scan inputs, whose only load is a flop's scan pin under the functional case analysis.
+proc buffer_unbuffered_inputs {buffer} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set direct 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![string match $buffer [$master getName]]} {
+        set direct 1
+      }
+    }
+    if {!$direct} {
+      continue
+    }
+    set name [regsub -all {[][]} [$bterm getName] _]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer -location [port_location $bterm] \
+      -buffer_name ${name}input -net_name ${name}buffered
+    puts "Input buffer for port [$bterm getName]"
+    incr added
+  }
+  puts "Input buffers: $added ports buffered"
+  return $added
+}
+
+# Put a buffer just outside each macro's edge at every output pin of the given bus, so that the
+# macro drives one short net. The buffers are kept through repair, which may still buffer beyond.
+proc buffer_macro_outputs {master_name bus buffer halo} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match "$bus\\\[*" [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
+        set y [expr {[ord::dbu_to_microns [$macro yMin]] - $halo - 3.0}]
+      } else {
+        set y [expr {[ord::dbu_to_microns [$macro yMax]] + $halo + 3.0}]
+      }
+      set name [regsub -all {[][\\.]+} "[$inst getName]_[[$iterm getMTerm] getName]" _]
+      set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+      set capture [insert_buffer -load_pins $loads -buffer_cell $buffer -location [list $x $y] \
+        -buffer_name ${name}_capture -net_name ${name}_captured]
+      set_dont_touch $capture
+      set_dont_touch [get_nets [$net getName]]
+      incr added
+    }
+  }
+  puts "Macro outputs: $added $bus pins buffered at the pin"
+  return $added
+}
+
+# A port's position moved just inside the core, in microns
+proc port_location {bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Drive a clock port's net from a buffer beside its pin, so that the port sees one short net
+proc buffer_clock_port {port buffer} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set net [$bterm getNet]
+  set location [port_location $bterm]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $buffer -location $location \
+    -buffer_name ${port}_port_buffer -net_name ${port}_from_port
+  puts "Clock port $port: [llength [$net getITerms]] loads behind a buffer at ($location)"
+}
+
+# Put delay cells ahead of every input of the given macros whose hold slack, at any corner, is under
+# the margin while its setup slack has room, one cell a pin and round. With estimate set, each round
+# estimates placement parasitics; otherwise the nets keep those read before. Returns the number of cells.
+proc repair_macro_input_hold {master_name margin setup_room delay_cell max_rounds estimate prefix} {
+  set pins {}
+  foreach cell [get_cells -filter "ref_name == $master_name"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![string match *CLK [get_property $pin lib_pin_name]] && [get_nets -quiet -of_objects $pin] ne ""} {
+        lappend pins $pin
+      }
+    }
+  }
+  set added 0
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    set short {}
+    foreach pin $pins {
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold ne "" && $hold < $margin && ($setup eq "" || $setup > $setup_room)} {
+        lappend short $pin
+      }
+    }
+    puts "Macro input hold, round $round: [llength $short] pins under $margin ns"
+    if {![llength $short]} {
+      break
+    }
+    foreach pin $short {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $location \
+        -buffer_name ${prefix}_$added -net_name ${prefix}_${added}_net
+      incr added
+    }
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+  }
+  puts "Macro input hold: $added delay cells"
+  return $added
+}

@@ -22,6 +22,7 @@ if {[remove_buffer_chains $buffer_chain_length]} {
   repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes -skip_buffering
 }
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_macro_input_hold $sram_master $macro_hold_margin $macro_setup_room $hold_delay_cell 3 1 cts_macro_hold
 join_regions
 detailed_placement
 global_connect

@@ -13,6 +13,10 @@ foreach port $test_inputs {
   insert_buffer -net $port -buffer_cell $port_buffer \
     -buffer_name ${port}_input -net_name ${port}_buffered
 }
+buffer_unbuffered_inputs $port_buffer
+
+# Capture each SRAM output at its pin
+buffer_macro_outputs $sram_master B_DOUT $macro_output_buffer $sram_halo
 repair_tie_fanout -separation $tie_separation [lindex [get_lib_pins */[join $tie_low /]] 0]
 repair_tie_fanout -separation $tie_separation [lindex [get_lib_pins */[join $tie_high /]] 0]
 
