@@ -72,11 +72,10 @@ remove_fillers
 # carried 1.6 to 1.8 times their estimated capacitance once routed, and the path lost 1.6 ns.
 # Estimate with the wire capacitance scaled up, and bound slew for the repair, so that a long
 # net gets a driver that its routed wire does not slow by much.
-set_wire_rc -signal -resistance $eco_wire_resistance -capacitance [expr {$eco_wire_capacitance * $eco_wire_scale}]
+set_repair_wires
 estimate_parasitics -placement
 read_corner_parasitics ${eco_output}_before
-set_max_transition $eco_max_transition [current_design]
-puts "ECO: [sta::max_slew_violation_count] pins over $eco_max_transition ns of slew before the repair"
+puts "ECO: [sta::max_slew_violation_count] pins over $repair_max_transition ns of slew before the repair"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -100,7 +99,7 @@ if {[remove_buffer_chains $buffer_chain_length]} {
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_macro_input_hold $sram_master $macro_hold_margin $macro_setup_room $hold_delay_cell 2 0 ${eco_output}_macro_hold
-puts "ECO: [sta::max_slew_violation_count] pins over $eco_max_transition ns of slew after the repair"
+puts "ECO: [sta::max_slew_violation_count] pins over $repair_max_transition ns of slew after the repair"
 report_worst_slack -max
 report_worst_slack -min
 

@@ -117,17 +117,18 @@ set eco_skew_target 0.42
 # The shift round comes before the functional round's trim, which delays early leaves and so takes
 # hold slack from shift paths that end there (scan_in[12] lost it in run R2): a wider margin
 set eco_shift_hold_margin 0.15
-# Placement estimates of the nets that the repair changes: the platform's signal wire, with its
-# capacitance scaled. On run R2's routed wires, two-pin nets carried 0.15 to 0.21 fF per um of
-# bounding box at nominal, 1.12 times that at the slow corner, and the worst path's new fanout
-# nets 1.6 to 1.8 times their estimate, since they detour round the SRAMs.
-set eco_wire_resistance 2.07259e-03
-set eco_wire_capacitance 1.73072e-04
-set eco_wire_scale 1.4
-# Slew bound for the ECO's repair, under Liberty's 2.5 ns at the slow corner: run R2's worst paths
-# ran through single-strength fanout buffers with 1.0 to 1.7 ns of slew on long nets, where 10 to
-# 20% more capacitance after routing cost a nanosecond. 3,419 pins exceeded 0.8 ns on its final wires.
-set eco_max_transition 0.8
+# Placement estimates for repair, after the tree and in the ECO: the platform's signal wire, with
+# its capacitance scaled for the corner and by the detour scale below. On run R2's routed wires,
+# two-pin nets carried 0.15 to 0.21 fF per um of bounding box at nominal, 1.12 times that at the
+# slow corner, and the worst path's new fanout
+# nets 1.6 to 1.8 times their estimate, since they detour round the SRAMs. Run R2 met setup within
+# 17 ps on the plain estimate after the tree and read -1.33 ns once routed. With the slow corner's
+# 1.12, a detour scale of 1.25 gives the 1.4 that run R3's ECO estimated with.
+set repair_detour_scale 1.25
+# Slew bound for repair, under Liberty's 2.5 ns at the slow corner: run R2's worst paths ran
+# through single-strength fanout buffers with 1.0 to 1.7 ns of slew on long nets, where 10 to 20%
+# more capacitance after routing cost a nanosecond. 3,419 pins exceeded 0.8 ns on its final wires.
+set repair_max_transition 0.8
 # Clock pins over this slew at the slow corner on extracted wires get a buffer beside them. Sign-off
 # bounds clock-pin slew at 150 ps at the typical corner, and the long tree wires behind such pins
 # read about 5% more slew at the slow corner than at the typical one (run R1).
@@ -148,6 +149,19 @@ set buffer_chain_length 4
 # and fast corners (the sign-off tool's timing help, corners and parasitics). Run F6's own report,
 # read on the nominal wires at both corners, was 0.54 ns more optimistic than sign-off's setup.
 set parasitic_scale {slow 1.12 fast 0.88}
+
+# The platform's nominal wire values (its setRC.tcl), which set_wires scales for each corner
+set layer_rc {
+  Metal1 8.54576e-03 1e-10
+  Metal2 2.53519e-03 1.69121e-04
+  Metal3 1.54329e-03 1.82832e-04
+  Metal4 6.31424e-04 1.66454e-04
+  Metal5 6.84051e-04 8.57431e-05
+}
+set wire_rc {
+  signal {2.07259e-03 1.73072e-04}
+  clock {2.48603e-03 1.44812e-04}
+}
 
 # Global routing, with more room taken from the crowded lower layers
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

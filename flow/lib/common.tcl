@@ -49,10 +49,31 @@ proc read_constraints {mode {file ""}} {
   puts "Read constraints for $mode"
 }
 
-# Set wire parasitics and routing layers
+# Set wire parasitics and routing layers. The platform's values are nominal: scale each corner's
+# wire capacitance as sign-off scales its extraction (parasitic_scale in the block setup).
 proc set_wires {} {
   source $::platform_dir/setRC.tcl
+  dict for {corner scale} $::parasitic_scale {
+    foreach {layer resistance capacitance} $::layer_rc {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
+    }
+    dict for {kind values} $::wire_rc {
+      lassign $values resistance capacitance
+      set_wire_rc -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
+    }
+  }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Estimate signal wires for repair with the capacitance scaled for the corner and for the detours
+# that routing adds (repair_detour_scale in the block setup), and bound slew for the repair
+proc set_repair_wires {} {
+  lassign [dict get $::wire_rc signal] resistance capacitance
+  dict for {corner scale} $::parasitic_scale {
+    set_wire_rc -signal -resistance $resistance \
+      -capacitance [expr {$capacitance * $scale * $::repair_detour_scale}] -corner $corner
+  }
+  set_max_transition $::repair_max_transition [current_design]
 }
 
 # Extract the routed wires once, and write each corner's parasitics with the extracted capacitance
@@ -440,14 +461,14 @@ proc trim_clock_skew {target rounds buffer estimate prefix} {
   return $trims
 }
 
-# Put a buffer beside each input port that still drives a cell input directly. buffer_ports passes
-# over the scan inputs, whose only load is a flop's scan pin under the functional case analysis.
-proc buffer_unbuffered_inputs {buffer} {
+# Put a buffer beside each input port of the pattern that still drives a cell input directly.
+# buffer_ports passes over the scan inputs, whose only load is a flop's scan pin.
+proc buffer_unbuffered_inputs {buffer pattern} {
   set block [ord::get_db_block]
   set added 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![string match $pattern [$bterm getName]]} {
       continue
     }
     set direct 0

@@ -9,6 +9,7 @@ load_stage 4_2_cts_shift
 set ::clock_tree_built 1
 read_constraints func
 set_wires
+set_repair_wires
 
 # Report the trees
 estimate_parasitics -placement

@@ -13,7 +13,7 @@ foreach port $test_inputs {
   insert_buffer -net $port -buffer_cell $port_buffer \
     -buffer_name ${port}_input -net_name ${port}_buffered
 }
-buffer_unbuffered_inputs $port_buffer
+buffer_unbuffered_inputs $port_buffer scan_in*
 
 # Capture each SRAM output at its pin
 buffer_macro_outputs $sram_master B_DOUT $macro_output_buffer $sram_halo
@@ -24,10 +24,12 @@ repair_tie_fanout -separation $tie_separation [lindex [get_lib_pins */[join $tie
 # Lift the case analysis on the test inputs meanwhile, since the repair skips constant nets
 # and scan_en reaches every flop.
 join_regions
+set_repair_wires
 estimate_parasitics -placement
 unset_case_analysis [get_ports $test_inputs]
 repair_design
 read_constraints func
+set_repair_wires
 join_regions
 detailed_placement
 
