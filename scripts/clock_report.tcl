@@ -31,6 +31,55 @@ proc judge {name passed detail} {
   }
 }
 
+# Print the clock path to one pin, stage by stage, back to the port: wire delay into each cell,
+# the cell's own delay, its output slew and the capacitance it drives
+proc clock_path_breakdown {pin_name} {
+  set rows {}
+  set pin [get_pins $pin_name]
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set port [get_ports -quiet -of_objects $net]
+    if {$port ne ""} {
+      lappend rows [list [get_full_name $port] port $arrival 0.0 0.0 0.0]
+      break
+    }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set driver_arrival [get_property $driver arrival_max_rise]
+    set input ""
+    set input_arrival ""
+    set clock_input [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    set candidates [expr {$clock_input ne "" ? $clock_input : [get_pins -of_objects $cell -filter "lib_pin_name =~ A*"]}]
+    foreach candidate $candidates {
+      set candidate_arrival [get_property $candidate arrival_max_rise]
+      if {[string is double -strict $candidate_arrival] && ($input eq "" || $candidate_arrival > $input_arrival)} {
+        set input $candidate
+        set input_arrival $candidate_arrival
+      }
+    }
+    lappend rows [list [get_full_name $cell] [get_property $cell ref_name] [expr {$arrival - $driver_arrival}] \
+      [expr {$input eq "" ? 0.0 : $driver_arrival - $input_arrival}] [get_property $driver slew_max] $driver_arrival]
+    if {$input eq ""} {
+      break
+    }
+    set pin $input
+  }
+  puts [format "  %-48s %-18s %8s %8s %8s %8s" stage cell wire cell slew arrival]
+  set wire_total 0.0
+  set cell_total 0.0
+  foreach row [lreverse $rows] {
+    lassign $row name master wire delay slew arrival
+    puts [format "  %-48s %-18s %8.4f %8.4f %8.4f %8.4f" $name $master $wire $delay $slew $arrival]
+    set wire_total [expr {$wire_total + $wire}]
+    set cell_total [expr {$cell_total + $delay}]
+  }
+  puts [format "  %d stages, wire %.4f ns, cells %.4f ns" [llength $rows] $wire_total $cell_total]
+}
+
 # Measure each fast clock at every register and SRAM clock pin
 foreach {clock limit} $limits {
   lassign $limit insertion_limit skew_limit sram_expected
@@ -73,9 +122,10 @@ foreach {clock limit} $limits {
     "$controller_pins left out, 1 to 8 expected"
   puts "  earliest [lindex $earliest 1]"
   puts "  latest   [lindex $latest 1]"
+  clock_path_breakdown [lindex $latest 1]
   judge "$clock insertion" [expr {[lindex $latest 0] <= $insertion_limit}] \
-    [format "%.3f ns, limit %.1f ns" [lindex $latest 0] $insertion_limit]
-  judge "$clock skew" [expr {$skew <= $skew_limit}] [format "%.3f ns, limit %.1f ns" $skew $skew_limit]
+    [format "%.4f ns, limit %.1f ns" [lindex $latest 0] $insertion_limit]
+  judge "$clock skew" [expr {$skew <= $skew_limit}] [format "%.4f ns, limit %.1f ns" $skew $skew_limit]
   judge "$clock SRAM clock pins" [expr {$sram_pins == $sram_expected}] "$sram_pins measured, $sram_expected expected"
 }
 
