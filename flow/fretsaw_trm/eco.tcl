@@ -150,6 +150,17 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $reports/${eco_output}_congestion.rpt -verbose
+
+# Repair antennas on the global routes with jumpers and diodes, as the global-route stage does.
+# Without it 175 to 229 nets were over the ratio after routing again, against 52 after the
+# first routing (runs R2 and R3), and three rounds of diodes left one scan net over.
+repair_antennas
+global_route -start_incremental
+join_regions
+detailed_placement
+global_connect
+global_route -end_incremental
+
 detailed_route -output_drc $reports/${eco_output}_drc.rpt
 set antenna_stage $eco_output
 source flow/lib/antenna_repair.tcl
