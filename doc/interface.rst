@@ -6,8 +6,63 @@ them into hits, stores 64 hits per channel in coded SRAM ring buffers, matches
 them against L0 triggers from the TTC decoder and sends each event on a 32-bit
 valid/ready link. Software sets it up over AHB-Lite. This document gives what
 you see at the ports and registers, fully enough to verify the block from. The
-floorplan, clocking and sizing are in the *fretsaw-TRM plan* and the
-*fretsaw-TRM integration notes*.
+floorplan, clocking, sizing and port timing budgets are in the *fretsaw-TRM
+plan* and the *fretsaw-TRM integration notes*.
+
+Ports
+-----
+
+The four clocks are asynchronous to each other. Inputs are sampled by the
+clock named in the table, and every output is driven by registers of its clock
+or is constant, so no input reaches an output in the same cycle.
+
+======================== ===== ===== ============ ==========================================================
+Port                     Dir   Width Clock        Meaning
+======================== ===== ===== ============ ==========================================================
+``clk_hit``              in    1                  TDC and TTC clock, 6.2375 ns, from the TDC macro's DLL
+``tdc_strobe``           in    32    ``clk_hit``  bit c high: an edge on channel c in this cycle
+``tdc_lead``             in    32    ``clk_hit``  bit c: 1 for a leading edge, 0 for a trailing one
+``tdc_fine``             in    160   ``clk_hit``  bits 5c+4:5c: fine code of channel c's edge
+``ttc_accept``           in    1     ``clk_hit``  L0 accept
+``ttc_bunch_reset``      in    1     ``clk_hit``  bunch identifier reset
+``ttc_event_reset``      in    1     ``clk_hit``  event number reset
+``ttc_bunch_strobe``     in    1     ``clk_hit``  first quarter of a bunch
+``clk_core``             in    1                  matcher and link clock, 7.2727 ns (137.5 MHz)
+``link_data``            out   32    ``clk_core`` event word
+``link_valid``           out   1     ``clk_core`` ``link_data`` holds a word
+``link_ready``           in    1     ``clk_core`` the receiver takes the word
+``hclk``                 in    1                  register clock, 20 ns
+``hresetn``              in    1     async        register reset, active low
+``hsel``                 in    1     ``hclk``     slave select
+``haddr``                in    12    ``hclk``     byte address
+``htrans``               in    2     ``hclk``     transfer type, only bit 1 is decoded
+``hwrite``               in    1     ``hclk``     1 for a write
+``hsize``                in    3     ``hclk``     transfer size, 2 (word) for a write to take effect
+``hwdata``               in    32    ``hclk``     write data, in the data phase
+``hready``               in    1     ``hclk``     bus ready, an address phase is taken only while it is high
+``hrdata``               out   32    ``hclk``     read data, in the data phase
+``hreadyout``            out   1     ``hclk``     tied high
+``hresp``                out   1     ``hclk``     tied low (OKAY)
+``scan_clk``             in    1                  shift clock, and capture clock of the ``hclk`` domain, 40 ns
+``test_mode``            in    1     static       1 in the test modes, 0 in functional operation
+``scan_en``              in    1     ``scan_clk`` 1 for shift, 0 for capture
+``scan_in``              in    16    ``scan_clk`` chain inputs
+``scan_out``             out   16    ``scan_clk`` chain outputs
+``rst_hit_n``            in    1     async        reset of the ``clk_hit`` logic, active low
+``rst_core_n``           in    1     async        reset of the ``clk_core`` logic, active low
+======================== ===== ===== ============ ==========================================================
+
+``tdc_lead[c]`` and ``tdc_fine[5c+4:5c]`` are read only in a cycle in which
+``tdc_strobe[c]`` is high. Each ``clk_hit`` cycle in which a TTC input is high
+counts as one command of its kind.
+
+The block has one parameter:
+
+================= ===== =============================================================
+Parameter         Value Meaning
+================= ===== =============================================================
+``STAGING_DEPTH`` 4     entries of each bank's staging FIFO (the RTL takes 4, 8 or 16)
+================= ===== =============================================================
 
 Time base
 ---------
@@ -27,25 +82,26 @@ A time stamp is 19 bits: bunch (12), quarter (2) and fine code (5). Its upper
 14 bits are the coarse time. The coarse count runs free from the release of
 ``rst_hit_n`` and wraps every 4,096 bunches (102 us). Only ``rst_hit_n``
 clears it. Triggers are stamped with a 24-bit time: a 22-bit bunch count and the
-quarter, whose low 14 bits equal the coarse time of hits in the same cycle.
+quarter, whose low 14 bits equal the coarse time of hits in the same cycle. The
+trigger time wraps every 2\ :sup:`22` bunches (105 ms).
 
 ``ttc_bunch_strobe`` marks the first quarter of a bunch. In the cycle after a
 registered strobe the count restarts at quarter 0 of the next bunch, so a
 misaligned count skips forward by one to three quarters and the bunch count
-steps by exactly one. An aligned count is not disturbed.
+steps by exactly one. An aligned count is not disturbed. A strobe held high for
+n cycles steps the bunch count n times.
 
 ``ttc_bunch_reset`` clears only the 12-bit bunch identifier that the event
 header reports. The identifier counts bunches exactly as the bunch count does,
-and reads 0 in the bunch after a registered bunch reset.
+reads 0 in the bunch after a registered bunch reset and wraps from 4,095 to 0.
+The strobe and both TTC resets act whether or not ``CONTROL.enable`` is set.
 
 Hits
 ----
 
-The TDC macro gives at most one edge per channel per ``clk_hit`` cycle.
-``tdc_strobe[c]`` high marks an edge on channel c, ``tdc_lead[c]`` is 1 for a
-leading edge and 0 for a trailing one, and ``tdc_fine[5c+4:5c]`` is its fine
-code. An edge is stamped with the coarse time of the cycle in which its input
-register holds it, and the fine code.
+The TDC macro gives at most one edge per channel per ``clk_hit`` cycle. An
+edge is stamped with the coarse time of the cycle in which its input register
+holds it, and its fine code.
 
 Each channel pairs edges as follows:
 
@@ -57,11 +113,13 @@ Each channel pairs edges as follows:
 * An open channel whose elapsed time ``({coarse, 5'b0} - t_lead) mod 2**19``
   reaches 1,016 fine bins (127 width units) is closed with width 127. This
   happens 32 or 33 cycles after the leading edge, depending on its fine code.
+  A trailing edge in that cycle is taken by this close and not counted.
 * A trailing edge on a closed channel is dropped and counted
   (``TRAILING_UNPAIRED``).
 * A disabled channel (``CHANNEL_ENABLE``) or a disabled block (``CONTROL.enable``)
   ignores every edge. Disabling an open channel leaves its open edge to time
-  out.
+  out. Both enables reach ``clk_hit`` in the same settings exchange and act
+  from the same cycle.
 
 Width 127 therefore means that the width saturated or the leading edge timed
 out. Hits of one channel reach the ring buffer in leading-time order.
@@ -81,7 +139,8 @@ Staging and ring buffers
 Four channels form a bank (bank b holds channels 4b to 4b+3). Each encoder
 holds one finished hit until the bank's round-robin arbiter takes it. A hit
 finished while the previous one still waits is dropped and counted
-(``HITS_DROPPED_STAGING``). The arbiter takes one hit per ``clk_hit`` cycle,
+(``HITS_DROPPED_STAGING``), but a hit finished in the cycle in which the arbiter
+takes the waiting one is kept. The arbiter takes one hit per ``clk_hit`` cycle,
 starting its search after the channel it served last, and writes it with its
 SEC-DED code into the bank's dual-clock staging FIFO of ``STAGING_DEPTH``
 entries. A hit that finds the FIFO full is dropped and counted in the same
@@ -117,21 +176,29 @@ pointer are 7 bits wide (index and a wrap bit). The staging FIFO's read side
 writes the head word at ``{channel, write pointer}`` in the next ``clk_core``
 cycle, and the word can be read by the matcher from the cycle after that. A
 hit for a channel whose 64 words are all unread is dropped and counted
-(``HITS_DROPPED_RING``), and sets the ring-overflow flag of the next event's
-trailer, so the write port never writes a word that the read port may read.
+(``HITS_DROPPED_RING``), so the write port never writes a word that the read
+port may read. The drop sets the ring-overflow flag of the first event that the
+bank finishes two or more ``clk_core`` cycles after it. Because the end of a
+bank's search is not visible at the ports, a drop close to it can show in
+either of two neighbouring events.
 
 Triggers
 --------
 
-``ttc_accept`` high for one ``clk_hit`` cycle accepts an L0 trigger. Every
-accept taken while ``CONTROL.enable`` is set is given the next event number
-(12 bits, counted from 0 after ``rst_hit_n`` or a registered
-``ttc_event_reset``, the reset applying to an accept in the same cycle) and is
-stamped with the 24-bit trigger time and the bunch identifier. It is written
-into a 16-entry dual-clock trigger queue. A trigger that finds the queue full
-is dropped and counted (``TRIGGERS_DROPPED``), its event number is used up,
-and the next trigger written carries the ``trigger lost`` flag into its
-trailer.
+``ttc_accept`` high in a ``clk_hit`` cycle accepts one L0 trigger. Every
+accept taken while ``CONTROL.enable`` is set is counted (``TRIGGERS_ACCEPTED``)
+and given the next event number. An accept while the block is disabled is
+ignored and uses no number. The number is 12 bits wide, counts from 0 after
+``rst_hit_n`` or a registered ``ttc_event_reset`` and wraps from 4,095 to 0. An
+event reset in the same cycle as an accept applies to that accept.
+
+The trigger is stamped with the 24-bit trigger time and the bunch identifier
+of the cycle in which its input register holds the accept, so an accept in the
+same cycle as a bunch reset or a strobe carries the identifier and time from
+before them. It is written into a 16-entry dual-clock trigger queue. A trigger
+that finds the queue full is dropped and counted (``TRIGGERS_DROPPED``), its
+event number is used up, and the next trigger written carries the ``trigger
+lost`` flag into its trailer.
 
 Matching
 --------
@@ -146,28 +213,35 @@ time h satisfies ``0 <= (h - S) < WINDOW_WIDTH``, the difference taken in 14
 bits and read as a signed number. It is stale when the difference is negative,
 and after the window when it is ``WINDOW_WIDTH`` or more. This compare is
 exact while every hit still stored lies within 8,192 quarters (2,048 bunches)
-of S, and the rules below keep it so.
+of S, and the rules below keep it so. With ``WINDOW_WIDTH`` 0 no hit is in a
+window, and every event is sent without hits.
 
 Triggers are searched one at a time, in the order they were accepted. The
 matcher holds the current time ``now`` as the trigger time base synchronized
 into ``clk_core``, in whole bunches. For each trigger:
 
 1. Over age. If ``now - S`` (24 bits, unsigned) is 7,936 quarters (1,984
-   bunches) or more, the trigger is sent at once as an empty event with the
-   ``over age`` flag, and no ring buffer is read.
+   bunches) or more, the trigger is sent as an empty event with the ``over
+   age`` flag as soon as the derandomizer has room (rule 2), and no ring buffer
+   is read.
 2. Wait. The search starts only when ``now - E`` (24 bits, signed) is at least
-   64 quarters (16 bunches), and when the derandomizer can take a full event
-   of 96 hits. A hit is written when it closes, which for a hit that times out
-   is 33 cycles after its leading edge, and then crosses into ``clk_core``, so
-   64 quarters cover every hit whose leading edge lies in the window.
+   64 quarters (16 bunches), and when the derandomizer has room for a full
+   event of 96 hits. It has room while it collects fewer than two events and
+   holds fewer than four in all, those waiting for the link included, and
+   while its 256-word SRAM keeps 96 free words for each event it collects, the
+   new one included. A hit is written when it closes, which for a hit that
+   times out is 33 cycles after its leading edge, and then crosses into
+   ``clk_core``, so 64 quarters cover every hit whose leading edge lies in the
+   window.
 3. Search. Every channel is read from its read pointer, oldest hit first.
    A stale hit is skipped. A hit in the window is sent, up to three per
    channel. A fourth or later hit in the window is not sent and sets the
    ``hit limit`` flag. The first hit after the window, or the end of the
-   written hits, ends the channel. A word with a corrected single-bit error is
-   used as corrected and counted (``SEC_CORRECTED``). A word with a double-bit
-   error is dropped, counted (``SEC_UNCORRECTED``) and sets the ``double
-   error`` flag.
+   written hits, ends the channel. A word with a single-bit error in any of
+   its 32 bits is used as corrected and counted (``SEC_CORRECTED``) each time
+   a search decides on it, so a word that two triggers read is counted twice.
+   A word with a double-bit error is dropped, counted (``SEC_UNCORRECTED``)
+   and sets the ``double error`` flag.
 4. Read pointers. A stale or dropped hit is removed from the ring buffer. A
    sent hit, or a hit over the limit, is removed when it also lies before the
    window start of the next trigger, which is the next queued trigger's S when
@@ -181,7 +255,10 @@ it is stale against the reference window start, or when it is 7,936 quarters
 or more older than ``now``. The reference window start is S of a trigger that
 waits for its search, or else that of a trigger accepted now, less 2 bunches.
 This keeps every stored hit within the exact range of the compare, also during
-a long link stall.
+a long link stall. A single-bit error found by this scan is corrected but not
+counted. A word with a double-bit error is dropped, counted
+(``SEC_UNCORRECTED``) and sets the ``double error`` flag of the next event
+that the bank finishes.
 
 Settings (``LATENCY``, ``WINDOW_OFFSET``, ``WINDOW_WIDTH``) are taken by the
 matcher when it starts a trigger, so a search is never done with mixed
@@ -195,8 +272,8 @@ Events and the link
 
 Matched hits of one event are collected into the derandomizer SRAM in the
 order the banks find them (round robin over banks, and within a bank in read
-order), so the order of hits within an event is free. Each event is then sent
-as:
+order), so the order of hits within an event is free, except that the hits of
+one channel keep their leading-time order. Each event is then sent as:
 
 ========= ===================================================================
 Word      Bits
@@ -215,18 +292,26 @@ by holding back one word. The error flags are:
 Bit   Flag          Set when
 ===== ============= ==============================================================
 0     hit limit     a channel had more than three hits in the window
-1     double error  a ring-buffer word with a double-bit error was dropped
+1     double error  a word with a double-bit error was dropped since the previous event
 2     over age      the trigger was sent empty without a search (rule 1)
 3     ring overflow a hit was dropped at a full ring buffer since the previous event
-4     hit reset     ``rst_hit_n`` asserted while the event was being collected
+4     hit reset     ``rst_hit_n`` asserted after the event started and before it closed
 5     trigger lost  the trigger queue dropped a trigger just before this one
 ===== ============= ==============================================================
+
+The hit limit, double error and ring overflow flags come from the banks' end
+markers, so an event closed by a hit reset carries none of them. An over-age
+event holds the header, a mask of 0 and the trailer, with word count 3.
+Headers carry the triggers' own event numbers, so every trigger dropped at the
+queue or lost to a reset leaves a gap in the numbers.
 
 Events leave in trigger order. A word moves when ``link_valid`` and
 ``link_ready`` are both high at a rising ``clk_core`` edge. ``link_valid``
 stays high and ``link_data`` stays stable until the word moves. With
-``link_ready`` held high the link sends one word per cycle. ``link_valid`` is
-low while ``clk_core``'s logic is in reset.
+``link_ready`` held high the link sends one word per cycle. ``link_valid``
+rises without waiting for ``link_ready``. While ``link_valid`` is low,
+``link_data`` keeps its last word (0 after ``rst_core_n``) and must be ignored.
+``link_valid`` is low while ``clk_core``'s logic is in reset.
 
 The block sustains one trigger per 32 ``clk_core`` cycles with 24 matched hits,
 three per channel at most, for example 12 hits in each of two banks.
@@ -234,11 +319,16 @@ three per channel at most, for example 12 hits in each of two banks.
 Registers
 ---------
 
-The registers sit on a 32-bit AHB-Lite slave on ``hclk``. Only word accesses
-are defined (``hsize`` = 2). Every transfer completes with zero wait states and
-an OKAY response. Writes to read-only or unmapped addresses are ignored, and
-reads of unmapped addresses return 0. Addresses are byte addresses, and bits
-1:0 are ignored.
+The registers sit on a 32-bit AHB-Lite slave on ``hclk``. A transfer is taken
+when ``hsel``, ``hready`` and ``htrans[1]`` are high in its address phase, so
+NONSEQ and SEQ transfers are taken and IDLE and BUSY ones are ignored. A write
+takes effect only as a word access (``hsize`` = 2), and byte and halfword
+writes are ignored. A read of any size returns the whole register. The register
+takes the write data at the clock edge that ends the data phase, so a read in
+the next transfer returns the new value. Every transfer completes with zero
+wait states and an OKAY response. Writes to read-only or unmapped addresses are
+ignored, and reads of unmapped addresses return 0. Addresses are byte
+addresses, and bits 1:0 are ignored.
 
 ======= ===================== ==== ======== ====================================================
 Address Name                  Type Reset    Fields
@@ -248,7 +338,7 @@ Address Name                  Type Reset    Fields
 0x008   LATENCY               RW   0x0      10:0: trigger latency in bunches
 0x00C   WINDOW_OFFSET         RW   0x0      7:0: window offset in quarters, two's complement
 0x010   WINDOW_WIDTH          RW   0x0      9:0: window width in quarters
-0x014   STATUS                RO   --       0: clk_hit logic in reset, 1: clk_core logic in reset,
+0x014   STATUS                RO   0x3      0: ``rst_hit_n`` low, 1: ``rst_core_n`` low,
                                             2: hit settings loaded, 3: core settings loaded
 0x020   HITS_DROPPED_STAGING  RO   0        15:0, clk_hit
 0x024   TRAILING_UNPAIRED     RO   0        15:0, clk_hit
@@ -260,9 +350,33 @@ Address Name                  Type Reset    Fields
 0x03C   EVENTS_SENT           RO   0        15:0, clk_core
 ======= ===================== ==== ======== ====================================================
 
-Unused fields read 0 and ignore writes. Counters saturate at 0xFFFF and are
-cleared only by their own domain's reset. A counter counts one per event, and
-all eight banks may add to one counter in the same cycle.
+Unused fields read 0 and ignore writes. STATUS bits 0 and 1 read 1 while
+``rst_hit_n`` and ``rst_core_n`` are low, as seen through a two-flop
+synchronizer on ``hclk``. They also read 1 while ``hresetn`` holds the register
+logic and for two ``hclk`` cycles after it leaves reset, and they read 0 while
+``test_mode`` is high. Bits 2 and 3 read 1 once that domain has taken settings
+since its own reset, two ``hclk`` cycles late. ``hresetn`` clears them only for
+those two cycles.
+
+The counters count the following:
+
+======================== ==========================================================================
+Counter                  Counts
+======================== ==========================================================================
+HITS_DROPPED_STAGING     hits dropped at an encoder whose previous hit waits, at a full staging FIFO
+                         or at one held by ``rst_core_n``
+TRAILING_UNPAIRED        trailing edges on a closed channel
+TRIGGERS_ACCEPTED        accepts taken while ``CONTROL.enable`` is set, dropped ones included
+TRIGGERS_DROPPED         accepts dropped at a full trigger queue or at one held by ``rst_core_n``
+HITS_DROPPED_RING        hits dropped at a full ring-buffer channel
+SEC_CORRECTED            search decisions on a word with a single-bit error
+SEC_UNCORRECTED          words dropped with a double-bit error, in a search or in the idle scan
+EVENTS_SENT              events whose trailer has moved on the link
+======================== ==========================================================================
+
+A counter adds one for each occurrence, also when several fall in the same
+cycle, such as drops in all eight banks. Counters saturate at 0xFFFF and are
+cleared only by their own domain's reset.
 
 The RW registers are held in ``hclk``. A settings exchange with each fast
 domain runs continuously: ``hclk`` loads a transfer register from the RW
@@ -271,42 +385,69 @@ its settings and returns a snapshot of its counters with the acknowledge, and
 ``hclk`` keeps the snapshot for reads. The transfer register changes only
 between exchanges, so a fast domain never takes a half-written setting. A
 write therefore reaches ``clk_hit`` and ``clk_core`` within two exchanges,
-about 250 ns, and a counter read is at most that old. A fast domain leaving
-reset gets the current settings in its first exchange. STATUS bits 2 and 3
-read 1 once that domain has taken settings since its reset.
+about 250 ns, and a counter read is at most that old. An exchange takes three
+or four ``hclk`` cycles at the nominal clocks, one more when a synchronizer
+resolves late, and the four counters of a domain are copied in one cycle. A fast domain leaving reset gets the current
+settings in its first exchange.
 
 Where requests meet
 -------------------
 
-==================================== ===================================================================
-Resource                             Outcome
-==================================== ===================================================================
-Encoder output, hit finishing while  The new hit is dropped and counted, the waiting one is kept.
-the previous one waits
-Bank arbiter, several encoders       Round robin, starting after the channel served last.
-Staging FIFO full                    The arriving hit is dropped and counted.
-Ring-buffer word, write and read     Never the same word, because a full channel drops the hit and the
-                                     matcher reads only words written at least one cycle earlier.
-Ring-buffer read pointer             Moved only by the matcher. Write pointers only by the write side.
-Trigger queue full                   The arriving trigger is dropped and counted, ``trigger lost`` set.
-Derandomizer, several banks          Round robin over banks with hits of the current event. The order of
-                                     hits within an event is free.
-Derandomizer SRAM, write and read    The link side reads only words of closed events.
-Counter increment and snapshot       The snapshot holds the value before the increment, and the
-in one cycle                         increment is kept.
-AHB write and settings exchange      The write always completes. Its value goes out in the next exchange.
-in one cycle
-Settings change during a search      The running search keeps the settings it started with.
-==================================== ===================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Resource
+     - Outcome
+   * - Encoder output, hit finishing while the previous one waits
+     - The new hit is dropped and counted, the waiting one is kept.
+   * - Encoder output, hit finishing as the arbiter takes the waiting one
+     - Both hits are kept.
+   * - Encoder, trailing edge and timeout of the open edge in one cycle
+     - The hit closes with width 127, and the edge is not counted.
+   * - Bank arbiter, several encoders
+     - Round robin, starting after the channel served last.
+   * - Staging FIFO full
+     - The arriving hit is dropped and counted.
+   * - Ring-buffer word, write and read
+     - Never the same word, because a full channel drops the hit and the
+       matcher reads only words written at least one cycle earlier.
+   * - Ring-buffer read pointer
+     - Moved only by the matcher. Write pointers only by the write side.
+   * - Trigger queue full
+     - The arriving trigger is dropped and counted, ``trigger lost`` set.
+   * - TTC accept and event reset in one cycle
+     - The reset applies to the accept, which gets event number 0.
+   * - TTC accept and bunch reset or strobe in one cycle
+     - The trigger carries the bunch identifier and time from before them.
+   * - Derandomizer, several banks
+     - Round robin over banks with hits of the current event. The order of
+       hits within an event is free, except within one channel.
+   * - Ring-buffer drop and the end of a bank's search in one cycle
+     - The drop is reported in the bank's next event.
+   * - Hit reset and the start of an event
+     - The event is closed with the ``hit reset`` flag and no hits.
+   * - Derandomizer SRAM, write and read
+     - The link side reads only words of closed events.
+   * - Counter increment and snapshot in one cycle
+     - The snapshot holds the value before the increment, and the increment
+       is kept.
+   * - AHB write and settings exchange in one cycle
+     - The write always completes. Its value goes out in the next exchange.
+   * - AHB write and a read of the same register
+     - The read in the next transfer returns the written value.
+   * - Settings change during a search
+     - The running search keeps the settings it started with.
 
 Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and released
 through two flip-flops of its own clock. A reset carried into another domain is
-synchronized in both directions and acts at a clock edge there. While
-``test_mode`` is high every synchronizer is bypassed and the reset pins act
-directly.
+synchronized in both directions and acts at a clock edge there. The three
+resets are independent and may be asserted and released in any order. While
+``test_mode`` is high, each domain's reset follows its own pin directly,
+without the synchronizer, and no reset is carried into another domain.
 
 ================ ===================================================================================
 Reset            What it does
@@ -316,12 +457,15 @@ Reset            What it does
                  ``clk_core`` it clears, at a clock edge, the FIFOs' read sides, the ring-buffer
                  pointers, the matcher and its current trigger, because the stored hits belong to
                  the old time base. An event already begun is closed with the ``hit reset`` flag
-                 and the hits collected so far, and the link keeps running. TDC and TTC inputs are
-                 ignored until the reset ends.
+                 and the hits collected so far, and the link keeps running. Events already closed
+                 are sent normally. Triggers still queued are lost without an event and without
+                 being counted. TDC and TTC inputs are ignored until the reset ends.
 ``rst_core_n``   Clears all ``clk_core`` logic: ring buffers, matcher, derandomizer, formatter and
-                 the core counters. ``link_valid`` is low during the reset. In ``clk_hit`` it clears,
-                 at a clock edge, the write sides of the staging FIFOs and the trigger queue, and the
-                 hits and triggers they hold are lost. Encoders and counters keep running.
+                 the core counters. ``link_valid`` falls as the reset asserts, so an event being
+                 sent ends without its trailer. In ``clk_hit`` it clears, at a clock edge, the write
+                 sides of the staging FIFOs and the trigger queue. Stored hits, queued triggers and
+                 events not yet sent are lost without being counted. Encoders, counters and event
+                 numbering keep running.
 ``hresetn``      Clears the registers to their reset values and the ``hclk`` side of both exchanges.
                  The next exchanges load these values into both fast domains.
 ================ ===================================================================================
@@ -374,6 +518,8 @@ Test ports
 
 ``test_mode`` is static in each mode. ``scan_en`` selects shift (1) or capture
 (0) while ``test_mode`` is high. ``scan_in[15:0]`` and ``scan_out[15:0]`` are
-the 16 chain ports. Before scan insertion ``scan_out`` is tied low. SRAM
-enables are forced off while ``scan_en`` is high. The clocking of each mode is
-in the plan.
+the 16 chain ports. Before scan insertion ``scan_out`` is tied low. In
+functional operation hold ``test_mode``, ``scan_en`` and ``scan_in`` low. SRAM
+enables are forced off while ``scan_en`` is high in any mode, so ``scan_en``
+high in functional operation loses ring-buffer and event words. The clocking
+of each mode is in the plan.

@@ -6,7 +6,8 @@ SG13G2. It wraps around the delay-line TDC macro, takes its edge times, pairs
 them into hits, buffers 64 hits per channel in SEC-DED coded SRAM ring
 buffers, matches them against L0 triggers and sends each event on a 32-bit
 valid/ready link at 137.5 MHz. It is one flat block, ``fretsaw_trm``, with
-nine two-port 256x32 SRAMs and about 32,000 standard cells, closed in three
+nine two-port 256x32 SRAMs and about 55,000 standard cells after synthesis
+(the first estimate was 32,000, see Sizing), closed in three
 modes: functional, scan shift and at-speed capture. The behaviour at the ports
 and registers is specified in the *fretsaw-TRM interface specification*. This document gives the
 structure, the clocking, the floorplan and the budgets behind them.
@@ -346,11 +347,245 @@ Sizing
 ------
 
 ``STAGING_DEPTH`` (4, 8 or 16) sets the block's size most, at 8 x 34 flops
-per step of one entry in each bank. It is chosen at the first synthesis so
-that the cell count comes nearest 32,000. A quick generic synthesis
+per step of one entry in each bank. It was chosen at the first synthesis so
+that the cell count came nearest the planned 32,000. A quick generic synthesis
 (``synth`` with the kit's cells, no delay target) counted 34,710 cells at 4,
-39,987 at 8 and 47,884 at 16, so the depth is 4. The flow's synthesis, which
-maps for delay at the ``clk_hit`` period, gives more: 45,977 standard cells
-without the mapper's buffers at depth 4, with 8,185 flip-flops, before the
-RTL was restructured for timing (run S1). The pipeline registers added then
-bring the flip-flops to 10,073.
+39,987 at 8 and 47,884 at 16, so the depth is 4.
+
+The planned 32,000 cells do not hold for the flow's synthesis, which maps for
+delay at the ``clk_hit`` period. Run S1 counted 45,977 standard cells without
+the mapper's buffers at depth 4, with 8,185 flip-flops, before the RTL was
+restructured for timing. The present RTL gives 54,709 standard cells without
+the mapper's 3,920 buffers and 10,059 flip-flops, besides the nine SRAMs
+(``make synth``, ``reports/synth_area.txt``). This is the size of the block.
+
+The table splits these cells by unit. It comes from the flow's synthesis with
+every unit under ``fretsaw_trm`` kept as a module of its own, followed by
+``stat`` of each module with the slow-corner Liberty files. Cells are standard
+cells without the mapper's buffers (``sg13g2_buf_*``) and without the SRAMs. A
+range is given where the instances differ, through their constants or the
+mapper's choices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 11 9 8 7 41
+
+   * - Unit
+     - Copies
+     - Cells each
+     - Flops each
+     - Cells
+     - Flops
+     - What the cells do
+   * - ``hit_encoder``
+     - 32
+     - 346
+     - 57
+     - 11,072
+     - 1,824
+     - Input registers for the 7 TDC pins, the time of the open edge and the
+       finished hit (46 flops), a 19-bit subtraction each for the elapsed time
+       and the width, the timeout compare and the width limit.
+   * - ``bank_stage``
+     - 8
+     - 1,368 to 1,401
+     - 237
+     - 11,175
+     - 1,896
+     - FIFO storage of 4 x 34 bits with its write enables (136 flops), the
+       head register and its one-hot read select (38), Gray pointers, their
+       synchronizers and the reset hold (33), the arbiter and its hit
+       register (30), and the six parity trees of the SEC-DED encoder.
+   * - ``coarse_counter``, banks
+     - 8
+     - 70
+     - 20
+     - 560
+     - 160
+     - 14-bit count and the register of its incremented upper 6 bits.
+   * - ``coarse_counter``, triggers
+     - 1
+     - 119
+     - 40
+     - 119
+     - 40
+     - 24-bit count and the register of its incremented upper 16 bits.
+   * - ``ring_buffer``
+     - 8
+     - 296 to 299
+     - 29
+     - 2,371
+     - 232
+     - Four 7-bit write pointers and the drop flag, the full compare of each
+       channel against its read pointer, and the port A address.
+   * - ``match_bank``
+     - 8
+     - 1,705 to 1,765
+     - 307 to 311
+     - 13,914
+     - 2,484
+     - Output queue and output register (about 120 flops), the read word and
+       its corrected copy (58), read pointers (28), window, look-ahead and
+       time references (56), two read slots (30), the SEC-DED decoder, four
+       14-bit subtractions against the references and the next-address
+       choice.
+   * - ``match_control``
+     - 1
+     - 1,460
+     - 136
+     - 1,460
+     - 136
+     - Window starts and the age and wait rules for the queue head and the
+       next entry in parallel, on 24-bit adders, the settings folded into
+       shifts (40 flops), and the launch and event information registers
+       (51).
+   * - ``trigger_queue``
+     - 1
+     - 6,193
+     - 1,080
+     - 6,193
+     - 1,080
+     - Queue storage of 16 x 49 bits with its write enables (784 flops), three
+       one-hot selects over the 16 entries that load the head and next-entry
+       registers (98), the Gray code of the current time, its synchronizer and
+       binary conversion (88), the TTC input registers, event number and bunch
+       identifier.
+   * - ``derandomizer``
+     - 1
+     - 4,027
+     - 1,037
+     - 4,027
+     - 1,037
+     - Two-entry queues of 33 bits for each bank (528 flops), four 77-bit
+       event descriptors (308) and two event records (52), the round-robin
+       grant and 32-bit select over eight banks, the channel mask (32), the
+       SRAM write stage (41) and the word accounting.
+   * - ``formatter``
+     - 1
+     - 1,368
+     - 298
+     - 1,368
+     - 298
+     - Four-word skid queue (132 flops), the read pipeline beside the SRAM
+       (102), the link register (33), the word sequencer and the credits.
+   * - ``ahb_regs``
+     - 1
+     - 1,243
+     - 273
+     - 1,243
+     - 273
+     - Settings (62 flops) and transfer registers (62), two 64-bit counter
+       snapshots (128), the address phase (11), the handshake and its
+       synchronizers (10), the write decode and the read multiplexer.
+   * - ``settings_port``
+     - 2
+     - 580, 588
+     - 161, 165
+     - 1,168
+     - 326
+     - Four 16-bit saturating counters and their adders (64 flops), the
+       counter snapshot (64), the settings (29 or 33) and the handshake (4).
+   * - ``population_count``
+     - 5
+     - 67 to 371
+     - 22 to 96
+     - 856
+     - 240
+     - Pipelined adder trees that count one cycle's drop and error pulses
+       for the counters: 40 inputs for staging drops, 32 for unpaired edges
+       and 8 each for ring drops and code errors.
+   * - Resets and synchronizers
+     - 35
+     - 3 to 6
+     - 1 to 3
+     - 116
+     - 44
+     - Three reset synchronizers with their test bypass, four reset bridges,
+       the stop flag and its synchronizer, and 27 registered copies of the
+       carried hit reset (``clear_copy``).
+   * - ``occ``
+     - 2
+     - 19
+     - 7
+     - 38
+     - 14
+     - Select register, two synchronizers, the two-pulse counter, the clock
+       gate and the clock multiplexer.
+   * - Top-level glue
+     - 1
+     - 65
+     - 0
+     - 65
+     - 0
+     - The 32 channel enables (``CONTROL.enable`` with each bit of
+       ``CHANNEL_ENABLE``) and the ``hclk`` test multiplexer.
+   * - Total
+     -
+     -
+     -
+     - 55,745
+     - 10,084
+     -
+
+The table was made from the repository root with the commands below, which
+keep every unit apart and stop ``flow/lib/synth.tcl`` after mapping.
+
+.. code-block:: sh
+
+   sed -e '/^foreach pattern $kept_modules/,/^}/c setattr -mod -set keep_hierarchy 1 fretsaw_trm/c:* %M' \
+       -e '/^# Name the kept units/,$c tee -o $results/units.json stat -json {*}$liberty_args' \
+       flow/lib/synth.tcl > build/units.tcl
+   BLOCK_DIR=flow/fretsaw_trm DESIGN_JSON=design.json STAGING_DEPTH=4 \
+     RESULTS=build/units REPORTS=build/units yosys -c build/units.tcl
+
+The cells of each unit are then summed over its modules in
+``build/units/units.json``, which ``read_slang`` names after their instance
+(for example ``match_bank$fretsaw_trm.g_bank[3].u_match_bank``).
+
+The units add up to 1,036 cells and 25 flip-flops more than the flow's
+synthesis. The flow keeps only ``hit_encoder``, ``bank_stage``,
+``coarse_counter``, ``ring_buffer``, ``match_bank`` and ``clear_copy`` apart
+(``kept_modules`` in ``flow/fretsaw_trm/setup.tcl``) and maps the rest as one
+module. The same steps with only that list kept give 54,707 cells before the
+final flatten, and the steps after it add the two tie cells. Finished, that run
+matched ``synth_stat.txt`` of the flow cell type by cell type. The difference
+therefore splits as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Step
+     - Cells
+     - Flip-flops
+   * - Units above, each mapped as a module of its own
+     - 55,745
+     - 10,084
+   * - Units that the flow flattens, mapped as one module (16,453 to 15,431
+       cells)
+     - -1,022
+     - -25
+   * - Units that the flow keeps, mapped in the flow (39,292 to 39,276 cells)
+     - -16
+     - 0
+   * - Tie cells added after the final flatten
+     - +2
+     - 0
+   * - Flow's synthesis
+     - 54,709
+     - 10,059
+
+The 25 flip-flops are the bits of the next-entry register in the trigger queue
+beyond its 24-bit time. ``match_control`` reads only the time of the second entry, so
+the flat synthesis removes that register's event number, bunch identifier and
+lost flag, together with the selects that load them. The same synthesis with
+only ``trigger_queue`` and ``match_control`` flattened into the top saves 676
+cells and these 25 flip-flops. With only the settings ports and population
+counts flattened it saves 167 cells, because the upper increment bits of most
+counters are tied to 0 at the top. The rest comes from mapping the flattened
+units together. The mapper's result for a unit also moves with the netlist
+around it. An unchanged bank stage mapped to between 1,347 and 1,401 cells in
+the runs behind this section, so the cells of a unit carry about 3% of such
+variation. Flip-flops do not vary. Counted by register name in the netlist of
+the flow, they agree with the table unit by unit except for those 25 in the
+trigger queue.
