@@ -100,6 +100,9 @@ set shift_clock_delay_cell sg13g2_dlygate4sd3_1
 set shift_clock_max_cells 12
 set setup_margin 0.05
 set hold_margin 0.05
+# Global-route estimates with the fitted layers still read clk_core up to 0.26 ns optimistic
+# against run R2's routed wires (runs/correlation_r3.rst): repair there with a wider margin
+set grt_setup_margin 0.3
 # SRAM inputs need up to 0.85 ns of hold, and routing the block again moved one address pin by
 # 0.1 ns past the ECO's margin (run R3): give them a wider margin while setup has room
 set macro_hold_margin 0.25
@@ -109,8 +112,9 @@ set hold_delay_cell sg13g2_dlygate4sd3_1
 # ECO on the routed block. Routing the block again after the repair moved slack by up to 0.7 ns
 # and clk_core skew from 0.40 to 0.57 ns (run F6), so the ECO aims at wider setup and hold
 # margins. Its skew target only trims the early tail: a 0.3 ns target delayed 666 leaves in run
-# F7, 80% of the sinks, and left setup at -0.67 ns after repair.
-set eco_setup_margin 0.2
+# F7, 80% of the sinks, and left setup at -0.67 ns after repair. The ECO's view of run R3's last
+# round read clk_core up to 0.54 ns optimistic against the routed result (runs/correlation_r3.rst).
+set eco_setup_margin 0.5
 set eco_hold_margin 0.1
 # The first round's trim left clk_core skew at 0.512 ns once routed again (run R2): aim lower
 set eco_skew_target 0.42
@@ -150,14 +154,20 @@ set buffer_chain_length 4
 # read on the nominal wires at both corners, was 0.54 ns more optimistic than sign-off's setup.
 set parasitic_scale {slow 1.12 fast 0.88}
 
-# The platform's nominal wire values (its setRC.tcl), which set_wires scales for each corner
+# Nominal wire values, which set_wires scales for each corner. The layers' values are fitted to
+# run R3's extraction (runs/correlation_r3.rst): the platform's table gave Metal5 half its
+# capacitance and every layer about three times its resistance, and global-route estimates then
+# read long nets up to 0.84 ns optimistic. TopMetal1's resistance is the LEF's 0.021 ohm per square
+# at 1.64 um, and Metal1 keeps the platform's values.
 set layer_rc {
   Metal1 8.54576e-03 1e-10
-  Metal2 2.53519e-03 1.69121e-04
-  Metal3 1.54329e-03 1.82832e-04
-  Metal4 6.31424e-04 1.66454e-04
-  Metal5 6.84051e-04 8.57431e-05
+  Metal2 0.44e-03 1.38e-04
+  Metal3 0.44e-03 1.58e-04
+  Metal4 0.44e-03 1.63e-04
+  Metal5 0.44e-03 1.76e-04
+  TopMetal1 1.28e-05 1.37e-04
 }
+set via_resistance {Via1 20.0e-03 Via2 20.0e-03 Via3 20.0e-03 Via4 20.0e-03}
 set wire_rc {
   signal {2.07259e-03 1.73072e-04}
   clock {2.48603e-03 1.44812e-04}

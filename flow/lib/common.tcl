@@ -57,6 +57,9 @@ proc set_wires {} {
     foreach {layer resistance capacitance} $::layer_rc {
       set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
     }
+    foreach {via resistance} $::via_resistance {
+      set_layer_rc -via $via -resistance $resistance -corner $corner
+    }
     dict for {kind values} $::wire_rc {
       lassign $values resistance capacitance
       set_wire_rc -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner

@@ -15,11 +15,11 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 # Repair antennas and timing on the routed estimate
 repair_antennas
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
+repair_timing -setup -setup_margin $grt_setup_margin -max_passes $repair_passes
 # Setup repair strung 40 single-fanout buffers (5.5 ns) on clk_core's worst path here in run R1
 if {[remove_buffer_chains $buffer_chain_length]} {
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes -skip_buffering
+  repair_timing -setup -setup_margin $grt_setup_margin -max_passes $repair_passes -skip_buffering
 }
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -start_incremental
