@@ -495,7 +495,8 @@ proc buffer_unbuffered_inputs {buffer pattern} {
 }
 
 # Put a buffer just outside each macro's edge at every output pin of the given bus, so that the
-# macro drives one short net. The buffers are kept through repair, which may still buffer beyond.
+# macro drives one short net. The pin's net is kept through repair, which may still size the buffer
+# and buffer beyond it. A kept cell would miss its supply connections (ODB-0383).
 proc buffer_macro_outputs {master_name bus buffer halo} {
   set block [ord::get_db_block]
   set added 0
@@ -518,9 +519,8 @@ proc buffer_macro_outputs {master_name bus buffer halo} {
       }
       set name [regsub -all {[][\\.]+} "[$inst getName]_[[$iterm getMTerm] getName]" _]
       set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
-      set capture [insert_buffer -load_pins $loads -buffer_cell $buffer -location [list $x $y] \
-        -buffer_name ${name}_capture -net_name ${name}_captured]
-      set_dont_touch $capture
+      insert_buffer -load_pins $loads -buffer_cell $buffer -location [list $x $y] \
+        -buffer_name ${name}_capture -net_name ${name}_captured
       set_dont_touch [get_nets [$net getName]]
       incr added
     }
