@@ -200,6 +200,16 @@ A dash marks a figure that was not measured at that stage.
      - 0
      - 1,305,145
      - ``r1_r2_rebuild_and_eco.rst``
+   * - R4
+     - 51042cc
+     - GDS (third ECO round on R3)
+     - 0.000/0
+     - -0.109/-0.24
+     - -0.050
+     - 0
+     - 0
+     - 1,308,583
+     - ``r1_r2_rebuild_and_eco.rst``
 
 C1 ran the RTL of P1 and P2, from before the timing restructure, through
 every stage to learn what the later stages cost. Its timing is not a result
