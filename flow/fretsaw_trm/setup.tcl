@@ -79,6 +79,9 @@ set place_density 0.60
 set utilization_target 52.0
 set tie_separation 5.0
 set port_buffer sg13g2_buf_4
+# A cell outside the core joins a fence only this close to it: without the bound the scan and link
+# ports' buffers on the top and right edges joined the hit band, 1,200 um away (run R5)
+set fence_join_distance 20.0
 # Buffers at the SRAM read-data pins, whose limit is 64 fF
 set macro_output_buffer sg13g2_buf_4
 

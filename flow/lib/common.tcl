@@ -198,7 +198,7 @@ proc join_regions {} {
         set nearest $group
       }
     }
-    if {$nearest ne "" && ($distance == 0 || $outside)} {
+    if {$nearest ne "" && ($distance == 0 || ($outside && $distance <= [ord::microns_to_dbu $::fence_join_distance]))} {
       $nearest addInst $inst
       incr joined
     }
@@ -529,12 +529,15 @@ proc buffer_macro_outputs {master_name bus buffer halo} {
   return $added
 }
 
-# A port's position moved just inside the core, in microns
+# A port's position moved 5 um inside the core, in microns. A cell left across the core's edge
+# counts as outside it, and join_regions then gave the scan inputs' buffers to the hit band's
+# fence, 1,100 um from their pins (run R5's first placement).
 proc port_location {bterm} {
   set core [[ord::get_db_block] getCoreArea]
+  set inset [ord::microns_to_dbu 5.0]
   set box [$bterm getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
