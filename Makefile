@@ -12,6 +12,8 @@ include tests/xprop/xprop.mk
 
 include tests/scan/scan.mk
 
+include tests/fifo/fifo.mk
+
 # Full sign-off: rebuild to GDS, run every check of the signoff command, then the project's own checks
 .PHONY: signoff
 signoff: $(RESULTS)/6_final.gds

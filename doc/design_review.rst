@@ -4,11 +4,12 @@ Design review
 The plan was reviewed by reading it against the requirements, with concrete
 cases worked through it step by step. Each row below is a fault that a case
 showed, the fix that the specification now carries, and the test or run that
-covers it. Nothing in this table was found by simulation. Rows R1 to R10 come
-from the first review of the plan and rows S1 to S4 from a second one. Rows
-T1 to T7 come from a review of the floorplan that replaced the first one
-after run C2 (each SRAM facing its own matcher box, a 2,856 x 2,040 um L,
-later shrunk to 2,814 x 2,010 um).
+covers it. Rows R1 to T7 were found by reading, not by simulation. Rows R1 to
+R10 come from the first review of the plan and rows S1 to S4 from a second
+one. Rows T1 to T7 come from a review of the floorplan that replaced the first
+one after run C2 (each SRAM facing its own matcher box, a 2,856 x 2,040 um L,
+later shrunk to 2,814 x 2,010 um). Row V1 was found by simulation, by the
+SEC-DED error injection of the coverage bench, and is open.
 
 .. list-table::
    :header-rows: 1
@@ -142,11 +143,22 @@ later shrunk to 2,814 x 2,010 um).
        stopped, then clears it. The minimum reset length covers the handshake.
      - Bench run ``test=hit_reset``: the trigger queue and every staging
        FIFO empty at nonzero pointers when the reset comes, no unrequested
-       event and no stale hit. The run does not show the race itself: a copy
-       of the RTL that clears the pointer without waiting for the read side
-       also passes, because equal synchronizer delays close the window in
-       RTL simulation. No test shows the hold, and this stays a known weakness
-       of the bench.
+       event and no stale hit. That run does not show the race: a copy of the
+       RTL that clears the pointer without waiting for the read side also
+       passes it. ``make fifo-race`` shows it on ``async_fifo`` alone, with
+       both ``REGISTERED_FULL`` settings at depths 4 and 16: the bench builds
+       the block's reset network around the FIFO with the carried clear, the
+       stop flag and the carried read reset each one flop shorter than the
+       block's, as long and one flop longer, so that the pointer crossing
+       lands a cycle before or after them, and sends traffic through resets
+       of either side, both, and one right after the other, each at least
+       the minimum length. No word is read twice, read after a reset that
+       made it old, or lost without a reset (216 runs pass).
+       ``make fifo-race-fault`` must fail two patched copies: one that clears
+       the pointer as soon as the write side is held (it fails whenever the
+       clear reaches the read side no earlier than the pointer, the block's
+       own lengths included) and one that trusts the stop flag without the
+       ten held cycles.
    * - S4
      - A second settings write waited for an acknowledge from a domain held
        in reset, which blocked the bus for the length of the reset.
@@ -209,3 +221,19 @@ later shrunk to 2,814 x 2,010 um).
      - low
      - The table was corrected.
      - ``make latency`` and ``make latency-netlist``.
+   * - V1
+     - A word with a double-bit error behind a sent hit that the next trigger
+       may need is dropped by the search but stays in the ring buffer, since
+       the read pointer stops at the kept hit. The idle scan drops it again
+       once the hit ahead of it goes: ``SEC_UNCORRECTED`` counts the one
+       word twice and the next event carries the ``double error`` flag,
+       against Matching rule 4 (a dropped hit is removed).
+     - low
+     - Open: the RTL or the specification must change.
+     - Coverage bench run ``test=secded_kept`` fails on the present RTL and is
+       not among the sign-off runs. The sign-off run ``test=secded`` places
+       its double errors where the search removes them (lookahead past the
+       window), and checks single errors in hit, check and parity bits
+       corrected in the sent hit and counted, double errors dropped, counted
+       and flagged in their own event only, and the words stored with the
+       specification's code at ``{lane, write pointer}``.

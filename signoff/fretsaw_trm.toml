@@ -47,21 +47,18 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# Extra benches: registers, counters, TTC inputs, trigger windows and test mode
+# Extra benches: registers, counters, TTC inputs, trigger windows, SEC-DED errors injected into the ring buffers'
+# SRAM models (and their port B reads counted), a core reset with clk_core stopped, and test mode with two capture
+# pulses in each fast domain
 [[extra_bench]]
 top = "fretsaw_cov_tb"
 files = ["tests/coverage/fretsaw_cov_tb.sv"]
-plusargs = ["+test=registers", "+test=counters", "+test=ttc", "+test=window +seed=3", "+test=flood"]
+plusargs = ["+test=registers", "+test=counters", "+test=ttc", "+test=window +seed=3", "+test=flood", "+test=secded", "+test=core_stop"]
 
 [[extra_bench]]
 top = "fretsaw_scan_tb"
 files = ["tests/coverage/fretsaw_scan_tb.sv"]
 plusargs = ["+test=scan"]
-
-[[coverage.exclude]]
-module = "match_bank"
-text = ["if (other_fix) begin", "if (deciding && fixed_uncorrected) begin"]
-reason = "the held-word pass and the double-error flag run only on a word with a code error; every ring-buffer word is written through the SEC-DED encoder and the SRAM model starts at zero, so no input sequence gives a code error in RTL simulation"
 
 # The chain outputs only need a bound in functional operation, where the chain inputs are held low
 [[timing.port]]

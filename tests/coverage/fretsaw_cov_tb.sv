@@ -19,6 +19,7 @@ module fretsaw_cov_tb;
   localparam logic [11:0] EVENTS_SENT          = 12'h03C;
 
   localparam logic [5:0] FLAG_HIT_LIMIT     = 6'h01;
+  localparam logic [5:0] FLAG_DOUBLE_ERROR  = 6'h02;
   localparam logic [5:0] FLAG_RING_OVERFLOW = 6'h08;
   localparam logic [5:0] FLAG_TRIGGER_LOST  = 6'h20;
 
@@ -47,9 +48,15 @@ module fretsaw_cov_tb;
     forever #(hit_period / 2.0) clk_hit = ~clk_hit;
   end
 
+  // clk_core stops while core_running is low, as when its pad has no clock yet
+  bit core_running = 1'b1;
+
   initial begin
     #2.1;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = core_running ? ~clk_core : 1'b0;
+    end
   end
 
   initial begin
@@ -1045,6 +1052,364 @@ module fretsaw_cov_tb;
     check_register(HITS_DROPPED_RING, 32'd0);
   endtask
 
+
+  // A core reset while clk_core is stopped. rst_core_n asserts asynchronously and its clk_hit side clears the write
+  // sides of the staging FIFOs and the trigger queue (Resets), so triggers and hits that had passed the FIFOs before
+  // the reset, which left them empty at nonzero pointers, never come back once the clock and the core logic restart.
+  task automatic core_stop_round(input int triggers);
+    longint base;
+    longint trigger_cycle;
+    int number;
+    base = soon() + 8 * 2 + 16;
+    hits.delete();
+    number = expected_events.size();
+    for (int trigger = 0; trigger < triggers; trigger++) begin
+      trigger_cycle = base + 20 * trigger;
+      for (int bank = 0; bank < 8; bank++)
+        add_hit(trigger_cycle - 8 + 1 + (bank % 4), 4 * bank + (trigger + bank) % 4, $urandom_range(0, 31),
+                1 + $urandom_range(0, 3), $urandom_range(0, 31));
+      plan_signal(trigger_cycle, TTC_ACCEPT);
+    end
+    for (int trigger = 0; trigger < triggers; trigger++)
+      expect_trigger(base + 20 * trigger, number + trigger, 2, 0, 8);
+    check_events();
+  endtask
+
+  task automatic run_core_stop();
+    int sent;
+    start_up();
+    set_up(32'hFFFF_FFFF, 2, 0, 8);
+    $display("core_stop: events before the reset");
+    core_stop_round(5);
+    // clk_core stops, and its reset comes and goes while the clock is stopped
+    @(posedge clk_core);
+    core_running = 1'b0;
+    repeat (4) @(posedge clk_hit);
+    rst_core_n = 1'b0;
+    repeat (64) @(posedge clk_hit);
+    rst_core_n = 1'b1;
+    repeat (8) @(posedge clk_hit);
+    $display("core_stop: clk_core restarts at %0.1f ns", $realtime);
+    core_running = 1'b1;
+    sent = event_first.size();
+    #(EXCHANGE_NS);
+    #5000;
+    if (event_first.size() != sent)
+      fail($sformatf("%0d events on the link after the core reset, without a trigger", event_first.size() - sent));
+    check_register(EVENTS_SENT, 32'd0);
+    check_register(TRIGGERS_DROPPED, 32'd0);
+    check_register(HITS_DROPPED_STAGING, 32'd0);
+    // The numbering keeps running through a core reset.
+    $display("core_stop: events after the reset");
+    core_stop_round(4);
+    #(EXCHANGE_NS);
+    check_register(EVENTS_SENT, 32'd4);
+  endtask
+
+  // SEC-DED errors in the ring buffers. The injector bound into each SRAM model
+  // (sram_injector, below) serves one request at a time: at a falling clk_core
+  // edge it reads the word at inject_address of bank inject_bank's SRAM into
+  // inject_seen and stores it back with the bits of inject_mask inverted.
+  logic        inject_pending = 1'b0;
+  int          inject_bank = -1;
+  logic [7:0]  inject_address = '0;
+  logic [31:0] inject_mask = '0;
+  logic [31:0] inject_seen = '0;
+  int          injectors = 0;
+  int          port_b_reads [8];
+
+  // The matcher reads port B for the word a slot decides on, and a channel that ends with nothing else to take costs
+  // one unused read (plan, Window loop). A bank whose four channels are empty therefore reads nothing, searching
+  // or not.
+  task automatic check_no_reads(input string when, input bit [7:0] banks, input int cycles);
+    foreach (port_b_reads[bank])
+      port_b_reads[bank] = 0;
+    repeat (cycles) @(posedge clk_core);
+    foreach (port_b_reads[bank])
+      if (banks[bank] && port_b_reads[bank] != 0)
+        fail($sformatf("%s: bank %0d with empty channels read port B %0d times in %0d cycles", when, bank,
+                       port_b_reads[bank], cycles));
+  endtask
+
+  task automatic sram_access(input int bank, input logic [7:0] address, input logic [31:0] mask,
+                             output logic [31:0] seen);
+    inject_bank = bank;
+    inject_address = address;
+    inject_mask = mask;
+    inject_pending = 1'b1;
+    repeat (4) begin
+      @(negedge clk_core);
+      #0.1;
+      if (!inject_pending)
+        break;
+    end
+    if (inject_pending) begin
+      fail($sformatf("no SRAM model of bank %0d served the request", bank));
+      inject_pending = 1'b0;
+    end
+    seen = inject_seen;
+  endtask
+
+  // The ring-buffer word of a hit as the specification gives it: Hamming check bit k is the even parity of the
+  // codeword positions with bit k set, hit bits fill positions 1 to 31 that are not powers of two in rising order,
+  // and bit 31 is the even parity of the other 31 bits.
+  function automatic logic [31:0] coded_word(input logic [25:0] hit);
+    logic [31:0] position_bit;
+    logic [31:0] word;
+    int index;
+    position_bit = '0;
+    index = 0;
+    for (int position = 1; position < 32; position++)
+      if ((position & (position - 1)) != 0) begin
+        position_bit[position] = hit[index];
+        index++;
+      end
+    word = {6'd0, hit};
+    for (int k = 0; k < 5; k++) begin
+      bit parity;
+      parity = 1'b0;
+      for (int position = 1; position < 32; position++)
+        if (((position >> k) & 1) == 1)
+          parity ^= position_bit[position];
+      word[26 + k] = parity;
+    end
+    word[31] = ^word[30:0];
+    return word;
+  endfunction
+
+  // hits written into each channel's ring buffer since the core logic left reset
+  int ring_written [32];
+
+  typedef struct {
+    int          channel;
+    int          slot;
+    logic [31:0] mask;
+    int          fine;
+    int          length;
+    int          trail;
+    bit          even;
+  } secded_case_t;
+
+  int secded_corrected = 0;
+  int secded_uncorrected = 0;
+
+  // One trigger. Its hits are placed, each word named by a case is found at {lane, write pointer} in its bank's
+  // SRAM with the specification's code and then given the case's bit errors, all before the trigger is accepted.
+  task automatic secded_round(input int round, input int latency, input int width, ref secded_case_t cases [$]);
+    longint start_cycle;
+    longint trigger_cycle;
+    int number;
+    int sent [32];
+    int in_window [32];
+    logic [5:0] flags;
+    logic [7:0] address [$];
+    logic [31:0] words [$];
+    start_cycle = soon() + 8;
+    trigger_cycle = start_cycle + 4 * latency;
+    hits.delete();
+    flags = 6'd0;
+    foreach (cases[index]) begin
+      hit_t entry;
+      // An even case takes the first trailing fine code that gives its hit even parity and nonzero check bits, so
+      // that the corrected copy, which the matcher holds without check bits, reads as a double error.
+      if (cases[index].even)
+        for (int trail = 0; trail < 32; trail++) begin
+          logic [25:0] hit;
+          entry.channel = cases[index].channel;
+          entry.cycle = start_cycle + cases[index].slot;
+          entry.fine = cases[index].fine;
+          entry.width = (32 * cases[index].length + trail - cases[index].fine) / 8;
+          hit = hit_word(entry)[25:0];
+          if (^hit == 1'b0 && coded_word(hit)[30:26] != 5'd0) begin
+            cases[index].trail = trail;
+            break;
+          end
+        end
+      add_hit(start_cycle + cases[index].slot, cases[index].channel, cases[index].fine, cases[index].length,
+              cases[index].trail);
+      entry = hits[hits.size() - 1];
+      address.push_back({2'(cases[index].channel % 4), 6'(ring_written[cases[index].channel])});
+      words.push_back(coded_word(hit_word(entry)[25:0]));
+      ring_written[cases[index].channel]++;
+    end
+    plan_signal(trigger_cycle, TTC_ACCEPT);
+    number = expected_events.size();
+    expect_event(12'(number), 12'((trigger_cycle - zero_cycle) >> 2), 1'b1, 6'd0, 6'h3F);
+    // Hits of a channel are placed in leading-time order, so the first three in the window without a double
+    // error are sent, with a single error corrected.
+    foreach (sent[channel]) begin
+      sent[channel] = 0;
+      in_window[channel] = 0;
+    end
+    foreach (cases[index]) begin
+      int errors_in_word;
+      bit in_range;
+      errors_in_word = $countones(cases[index].mask);
+      in_range = cases[index].slot < width;
+      if (errors_in_word == 2) begin
+        flags |= FLAG_DOUBLE_ERROR;
+        secded_uncorrected++;
+      end
+      else begin
+        if (errors_in_word == 1)
+          secded_corrected++;
+        if (in_range) begin
+          in_window[cases[index].channel]++;
+          if (sent[cases[index].channel] < 3) begin
+            expect_hit(hit_word(hits[index]));
+            sent[cases[index].channel]++;
+          end
+          else
+            flags |= FLAG_HIT_LIMIT;
+        end
+      end
+    end
+    expected_events[number].flags = flags;
+    foreach (port_b_reads[bank])
+      port_b_reads[bank] = 0;
+    // the errors
+    foreach (cases[index]) begin
+      if (cases[index].mask != 32'd0) begin
+        logic [31:0] seen;
+        int bank;
+        longint wait_start;
+        bank = cases[index].channel / 4;
+        wait_cycle(start_cycle + cases[index].slot + cases[index].length);
+        wait_start = hit_edges;
+        sram_access(bank, address[index], 32'd0, seen);
+        while (seen !== words[index] && hit_edges < wait_start + 30)
+          sram_access(bank, address[index], 32'd0, seen);
+        if (seen !== words[index])
+          fail($sformatf("round %0d: channel %0d word at address %02h of bank %0d is %08h, expected %08h",
+                         round, cases[index].channel, address[index], bank, seen, words[index]));
+        sram_access(bank, address[index], cases[index].mask, seen);
+      end
+    end
+    // The search waits until now - E is 64 quarters.
+    if (hit_edges + 4 >= start_cycle + width + 64)
+      fail($sformatf("round %0d: errors injected too late, at cycle %0d for a trigger at %0d", round, hit_edges,
+                     trigger_cycle));
+    $display("secded: round %0d, %0d words, trigger at cycle %0d, flags %02h", round, cases.size(), trigger_cycle,
+             flags);
+    check_events();
+    foreach (port_b_reads[bank]) begin
+      bit used;
+      used = 1'b0;
+      foreach (cases[index])
+        if (cases[index].channel / 4 == bank)
+          used = 1'b1;
+      if (!used && port_b_reads[bank] != 0)
+        fail($sformatf("round %0d: bank %0d holds no word but read port B %0d times for the trigger", round, bank,
+                       port_b_reads[bank]));
+    end
+    #(EXCHANGE_NS);
+    check_register(SEC_CORRECTED, 32'(secded_corrected));
+    check_register(SEC_UNCORRECTED, 32'(secded_uncorrected));
+  endtask
+
+  function automatic secded_case_t secded_hit(input int channel, input int slot, input logic [31:0] mask);
+    secded_case_t entry;
+    entry.channel = channel;
+    entry.slot = slot;
+    entry.mask = mask;
+    entry.fine = (7 * channel + 3 * slot) % 32;
+    entry.length = 1 + (channel + slot) % 3;
+    entry.trail = (5 * channel + slot) % 32;
+    entry.even = 1'b0;
+    return entry;
+  endfunction
+
+  function automatic secded_case_t secded_even_hit(input int channel, input int slot, input logic [31:0] mask);
+    secded_case_t entry;
+    entry = secded_hit(channel, slot, mask);
+    entry.even = 1'b1;
+    return entry;
+  endfunction
+
+  // With a latency of 12 bunches and a width of 32 quarters the search starts at least 96 quarters after the window
+  // start, so the next trigger's window start (a trigger accepted now, less 2 bunches) lies after the window: every
+  // word of the window is removed by the search that reads it.
+  localparam int SECDED_LATENCY = 12;
+  localparam int SECDED_WIDTH = 32;
+
+  task automatic run_secded();
+    secded_case_t cases [$];
+    foreach (ring_written[channel])
+      ring_written[channel] = 0;
+    start_up();
+    if (injectors != 8)
+      fail($sformatf("%0d ring-buffer SRAM models found, expected 8", injectors));
+    set_up(32'hFFFF_FFFF, SECDED_LATENCY, 0, SECDED_WIDTH);
+    check_no_reads("before the first hit", 8'hFF, 200);
+
+    // Single errors in hit bits, among them time bits that make the raw word look after the window (bit 24)
+    // or stale (bit 25), in first, middle and last words of a channel, and in a word after the window.
+    cases = '{secded_hit(0, 2, 32'h0100_0000), secded_hit(0, 9, 0), secded_hit(0, 16, 0),
+              secded_hit(5, 3, 32'h0200_0000), secded_hit(5, 11, 0),
+              secded_hit(10, 6, 32'h0000_0008),
+              secded_hit(15, 4, 0), secded_hit(15, 12, 32'h0000_0200), secded_hit(15, 20, 0),
+              secded_hit(21, 5, 0), secded_hit(21, SECDED_WIDTH + 2, 32'h0080_0000),
+              secded_hit(26, 7, 0), secded_hit(26, 14, 32'h0000_1000), secded_hit(26, 22, 32'h0000_0001)};
+    secded_round(0, SECDED_LATENCY, SECDED_WIDTH, cases);
+
+    // Single errors in each check bit and in the overall parity bit, in four banks at once, one of them in a
+    // channel with four hits in the window.
+    cases = '{secded_hit(1, 2, 32'h0400_0000), secded_hit(1, 8, 32'h1000_0000), secded_hit(1, 14, 32'h8000_0000),
+              secded_hit(1, 20, 0),
+              secded_hit(12, 4, 32'h0800_0000), secded_hit(12, 10, 0),
+              secded_hit(25, 6, 32'h2000_0000),
+              secded_hit(30, 3, 32'h4000_0000), secded_hit(30, 9, 0)};
+    secded_round(1, SECDED_LATENCY, SECDED_WIDTH, cases);
+
+    // Double errors: two hit bits, hit and check bits, two check bits, a check bit and the parity bit, two time
+    // bits; alone in a channel, first, between and after good words, and after the window.
+    cases = '{secded_hit(2, 2, 0), secded_hit(2, 8, 32'h0010_0008), secded_hit(2, 15, 0),
+              secded_hit(7, 5, 32'h8400_0000),
+              secded_hit(18, 3, 32'h0300_0000), secded_hit(18, 12, 0),
+              secded_hit(27, 4, 0), secded_hit(27, 10, 32'h1000_0020),
+              secded_hit(31, 6, 0), secded_hit(31, SECDED_WIDTH + 3, 32'h0C00_0000)};
+    secded_round(2, SECDED_LATENCY, SECDED_WIDTH, cases);
+
+    // The double-error flag belongs to the event that dropped the word: the next events are clean, with single and
+    // double errors in channels of bank 1 again. A dropped word does not count toward the three hits of a channel.
+    cases = '{secded_hit(7, 3, 32'h0000_0040), secded_hit(7, 9, 0), secded_hit(6, 4, 0)};
+    secded_round(3, SECDED_LATENCY, SECDED_WIDTH, cases);
+    cases = '{secded_hit(4, 2, 0), secded_hit(4, 7, 32'h0000_4100), secded_hit(4, 13, 0), secded_hit(4, 18, 0),
+              secded_hit(4, 24, 0), secded_hit(9, 5, 32'h0004_0000)};
+    secded_round(4, SECDED_LATENCY, SECDED_WIDTH, cases);
+    cases = '{secded_hit(4, 3, 0), secded_hit(8, 5, 0), secded_hit(2, 6, 0), secded_hit(27, 9, 0),
+              secded_hit(31, 12, 0)};
+    secded_round(5, SECDED_LATENCY, SECDED_WIDTH, cases);
+    // In every bank, a good word right behind a corrected one in the same channel. The corrected copy carries no
+    // check bits and is given even parity here, so its own check reads as a double error; the word behind it must
+    // still be sent.
+    cases.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      cases.push_back(secded_even_hit(4 * bank + (bank + 1) % 4, 2 + bank, 32'h1 << (3 * bank)));
+      cases.push_back(secded_hit(4 * bank + (bank + 1) % 4, 12 + bank, 0));
+    end
+    secded_round(6, SECDED_LATENCY, SECDED_WIDTH, cases);
+    // every word has been sent and removed, or has gone stale
+    #2000;
+    check_no_reads("after the last event", 8'hFF, 200);
+  endtask
+
+  // A double error behind a sent hit that the next trigger may need. The specification removes a dropped hit from
+  // the ring buffer (Matching, rule 4), so it is counted once and flags only the event that dropped it. This run is
+  // not among the sign-off runs: the RTL keeps the word behind the kept hit, drops it again in its idle scan,
+  // counts it twice and flags the next event too (design review, row V1).
+  task automatic run_secded_kept();
+    secded_case_t cases [$];
+    foreach (ring_written[channel])
+      ring_written[channel] = 0;
+    start_up();
+    set_up(32'hFFFF_FFFF, 40, 0, SECDED_WIDTH);
+    cases = '{secded_hit(2, 2, 0), secded_hit(2, 8, 32'h0010_0008), secded_hit(2, 15, 0)};
+    secded_round(0, 40, SECDED_WIDTH, cases);
+    cases = '{secded_hit(2, 3, 0), secded_hit(6, 5, 0)};
+    secded_round(1, 40, SECDED_WIDTH, cases);
+  endtask
+
   // counters saturate
   task automatic flood_until_full(input logic [11:0] address, input string name);
     logic [31:0] value;
@@ -1127,6 +1492,9 @@ module fretsaw_cov_tb;
       "ttc":       run_ttc();
       "window":    run_window();
       "flood":     run_flood();
+      "secded":    run_secded();
+      "secded_kept": run_secded_kept();
+      "core_stop": run_core_stop();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     #1000;
@@ -1139,3 +1507,34 @@ module fretsaw_cov_tb;
   end
 
 endmodule
+
+// Bound into every instance of the kit's two-port SRAM model. The one inside a bank's ring buffer counts its port B
+// reads and serves the bench's requests to read and invert bits of a stored word. The bank is found in the instance path, which holds
+// g_bank[N] in the RTL and in a flattened copy alike.
+module sram_injector;
+  int bank = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int index = 0; index + 8 < path.len(); index++)
+      if (path.substr(index, index + 6) == "g_bank[" && path.getc(index + 8) == "]")
+        bank = path.getc(index + 7) - "0";
+    if (bank >= 0)
+      fretsaw_cov_tb.injectors++;
+  end
+
+  always @(posedge i_SRAM_2P_behavioral_bm_bist.B_CLK)
+    if (bank >= 0 && i_SRAM_2P_behavioral_bm_bist.B_MEN === 1'b1)
+      fretsaw_cov_tb.port_b_reads[bank]++;
+
+  always @(negedge i_SRAM_2P_behavioral_bm_bist.B_CLK)
+    if (bank >= 0 && fretsaw_cov_tb.inject_pending && fretsaw_cov_tb.inject_bank == bank) begin
+      fretsaw_cov_tb.inject_seen = i_SRAM_2P_behavioral_bm_bist.mem_arr[fretsaw_cov_tb.inject_address];
+      i_SRAM_2P_behavioral_bm_bist.mem_arr[fretsaw_cov_tb.inject_address] =
+        fretsaw_cov_tb.inject_seen ^ fretsaw_cov_tb.inject_mask;
+      fretsaw_cov_tb.inject_pending = 1'b0;
+    end
+endmodule
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist sram_injector u_injector ();

@@ -55,6 +55,7 @@ module fretsaw_scan_tb;
   logic         ttc_accept = 1'b0;
   logic [31:0]  link_data;
   logic         link_valid;
+  logic         link_ready = 1'b1;
   logic         hresetn = 1'b0;
   logic         hsel = 1'b0;
   logic [11:0]  haddr = '0;
@@ -83,7 +84,7 @@ module fretsaw_scan_tb;
     .clk_core         (clk_core),
     .link_data        (link_data),
     .link_valid       (link_valid),
-    .link_ready       (1'b1),
+    .link_ready       (link_ready),
     .hclk             (hclk),
     .hresetn          (hresetn),
     .hsel             (hsel),
@@ -178,7 +179,7 @@ module fretsaw_scan_tb;
   int link_events = 0;
 
   always @(posedge clk_core)
-    if (!test_mode && rst_core_n && link_valid === 1'b1) begin
+    if (!test_mode && rst_core_n && link_valid === 1'b1 && link_ready) begin
       link_words++;
       if (link_data[31:30] == 2'b11 && int'(link_data[11:0]) == link_words) begin
         link_events++;
@@ -216,8 +217,34 @@ module fretsaw_scan_tb;
     repeat (6) @(posedge scan_clk);
   endtask
 
+  // One capture in which the link takes words. link_ready is high only while scan_en is low, and the clk_core
+  // domain then runs on its controller's pulses alone, so the words that move are those of the capture pulses.
+  task automatic capture_link();
+    @(posedge scan_clk);
+    #1;
+    scan_en = 1'b0;
+    link_ready = 1'b1;
+    repeat (6) @(posedge scan_clk);
+    #1;
+    scan_en = 1'b1;
+    link_ready = 1'b0;
+    repeat (6) @(posedge scan_clk);
+  endtask
+
+  // Place of a word in a stream of empty events: 0 header, 1 mask, 2 trailer, -1 none of them.
+  function automatic int empty_event_place(input logic [31:0] word);
+    if (word[31:30] == 2'b10 && word[29:24] == 6'd0)
+      return 0;
+    if (word == 32'd0)
+      return 1;
+    if (word[31:30] == 2'b11 && word[11:0] == 12'd3)
+      return 2;
+    return -1;
+  endfunction
+
   initial begin
     int accepted;
+    int place;
     string test_name;
     if (!$value$plusargs("test=%s", test_name) || test_name != "scan") begin
       $display("BENCH FAIL: this bench runs only +test=scan");
@@ -244,6 +271,7 @@ module fretsaw_scan_tb;
     hclk_running = 1'b0;
     test_mode = 1'b1;
     scan_en = 1'b1;
+    link_ready = 1'b0;
     repeat (4) @(posedge scan_clk);
     #1;
     hresetn = 1'b1;
@@ -289,6 +317,22 @@ module fretsaw_scan_tb;
     check_register(TRIGGERS_ACCEPTED, 32'(accepted));
     check_register(LATENCY, 32'd5);
 
+    // The same for clk_core: the triggers above make empty events (no channel is enabled and the window width is
+    // 0), which wait on the stalled link through shift. Each capture with the link ready moves exactly two words.
+    $display("scan: capture pulses of clk_core");
+    repeat (200) @(posedge scan_clk);
+    place = empty_event_place(link_data);
+    if (link_valid !== 1'b1 || place != 0)
+      fail($sformatf("link_valid %b link_data %08h before the captures, expected the first header", link_valid,
+                     link_data));
+    for (int index = 0; index < 4; index++) begin
+      capture_link();
+      if (link_valid !== 1'b1 || empty_event_place(link_data) != (place + 2) % 3)
+        fail($sformatf("capture %0d: link_valid %b link_data %08h, expected place %0d of an empty event", index,
+                       link_valid, link_data, (place + 2) % 3));
+      place = (place + 2) % 3;
+    end
+
     // A hit reset pin in test mode clears the hit counters at once.
     rst_hit_n = 1'b0;
     @(posedge scan_clk);
@@ -307,6 +351,7 @@ module fretsaw_scan_tb;
     #100;
     test_mode = 1'b0;
     hclk_running = 1'b1;
+    link_ready = 1'b1;
     #200;
     hresetn = 1'b1;
     rst_core_n = 1'b1;
