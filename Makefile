@@ -12,7 +12,7 @@ include tests/xprop/xprop.mk
 
 include tests/scan/scan.mk
 
-include tests/fifo/fifo.mk
+include tests/crossings/crossings.mk
 
 # Full sign-off: rebuild to GDS, run every check of the signoff command, then the project's own checks
 .PHONY: signoff
@@ -20,7 +20,8 @@ signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS) || status=1; \
 	for check in clock-check clock-check-fault scan-sim scan-sim-fault occ-sim occ-sim-fault occ-sim-netlist \
-			occ-sim-netlist-fault xprop latency latency-netlist views views-fault; do \
+			occ-sim-netlist-fault occ-sim-sdf occ-sim-sdf-fault crossings-table crossings-table-fault xprop latency \
+			latency-netlist views views-fault; do \
 		$(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -92,20 +92,107 @@ In capture the two OCCs pulse independently, so no pattern launches in one
 fast domain and captures in the other. Every path between ``clk_hit`` and
 ``clk_core`` is bounded by a 5 ns ``set_max_delay`` in both ``func`` and
 ``capture``, and none is tested at speed. Each one ends in a two-flop
-synchronizer or in a register whose enable comes from one:
+synchronizer, or in a register whose data is used only once a synchronized
+pointer shows that it is stable.
 
-====================================== ============== ==================================================
-Path                                   Direction      Reason it needs no at-speed test
-====================================== ============== ==================================================
-Staging FIFO write pointer (8 banks)   hit to core    Gray code into a two-flop synchronizer
-Staging FIFO words (8 banks)           hit to core    Held until the synchronized pointer shows them
-Staging FIFO read pointer (8 banks)    core to hit    Gray code into a two-flop synchronizer
-Trigger queue write pointer            hit to core    Gray code into a two-flop synchronizer
-Trigger queue words                    hit to core    Held until the synchronized pointer shows them
-Trigger queue read pointer             core to hit    Gray code into a two-flop synchronizer
-Current bunch count                    hit to core    Gray code into a two-flop synchronizer
-FIFO stop flag (``reset_stop``)        core to hit    Level into a two-flop synchronizer
-====================================== ============== ==================================================
+The table lists every group of paths that the timer finds between the two
+clocks in the routed netlist with ``constraints/capture.sdc``, by start and
+end registers. In a register name, ``[*]`` stands for any index and a bare
+``*`` for any text. If your chip-level capture constraints cover these paths,
+you can take the register names from the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Start registers
+     - End registers
+     - Direction
+     - Reason it needs no at-speed test
+   * - Staging FIFO write pointer (8 banks)
+     - ``g_bank[*].u_bank_stage.u_fifo.write_gray``
+     - ``g_bank[*].u_bank_stage.u_fifo.u_write_pointer_sync.stage1``
+     - hit to core
+     - Gray code into a two-flop synchronizer
+   * - Staging FIFO write pointer, top bit (8 banks)
+     - ``g_bank[*].u_bank_stage.u_fifo.write_binary``
+     - ``g_bank[*].u_bank_stage.u_fifo.u_write_pointer_sync.stage1``
+     - hit to core
+     - Top bit of the Gray code into a two-flop synchronizer
+   * - Staging FIFO words (8 banks)
+     - ``g_bank[*].u_bank_stage.u_fifo.storage``
+     - ``g_bank[*].u_bank_stage.word``
+     - hit to core
+     - Used only once the synchronized write pointer shows them
+   * - Staging FIFO channel numbers (8 banks)
+     - ``g_bank[*].u_bank_stage.u_fifo.storage``
+     - ``g_bank[*].u_bank_stage.word_channel``
+     - hit to core
+     - Used only once the synchronized write pointer shows them
+   * - Trigger queue write pointer
+     - ``u_trigger_queue.u_fifo.write_gray``
+     - ``u_trigger_queue.u_fifo.u_write_pointer_sync.stage1``
+     - hit to core
+     - Gray code into a two-flop synchronizer
+   * - Trigger queue write pointer, top bit
+     - ``u_trigger_queue.u_fifo.write_binary``
+     - ``u_trigger_queue.u_fifo.u_write_pointer_sync.stage1``
+     - hit to core
+     - Top bit of the Gray code into a two-flop synchronizer
+   * - Trigger queue head word
+     - ``u_trigger_queue.u_fifo.storage``
+     - ``u_trigger_queue.u_fifo.head_entry``
+     - hit to core
+     - Used only once the synchronized write pointer shows it
+   * - Trigger queue next word
+     - ``u_trigger_queue.u_fifo.storage``
+     - ``u_trigger_queue.u_fifo.following_entry``
+     - hit to core
+     - Used only once the synchronized write pointer shows it
+   * - Current bunch count
+     - ``u_trigger_queue.time_gray``
+     - ``u_trigger_queue.u_time_sync.stage1``
+     - hit to core
+     - Gray code into a two-flop synchronizer
+   * - Staging FIFO read pointer (8 banks)
+     - ``g_bank[*].u_bank_stage.u_fifo.read_gray``
+     - ``g_bank[*].u_bank_stage.u_fifo.u_read_pointer_sync.stage1``
+     - core to hit
+     - Gray code into a two-flop synchronizer
+   * - Staging FIFO read pointer, top bit (8 banks)
+     - ``g_bank[*].u_bank_stage.u_fifo.read_binary``
+     - ``g_bank[*].u_bank_stage.u_fifo.u_read_pointer_sync.stage1``
+     - core to hit
+     - Top bit of the Gray code into a two-flop synchronizer
+   * - Trigger queue read pointer
+     - ``u_trigger_queue.u_fifo.read_gray``
+     - ``u_trigger_queue.u_fifo.u_read_pointer_sync.stage1``
+     - core to hit
+     - Gray code into a two-flop synchronizer
+   * - Trigger queue read pointer, top bit
+     - ``u_trigger_queue.u_fifo.read_binary``
+     - ``u_trigger_queue.u_fifo.u_read_pointer_sync.stage1``
+     - core to hit
+     - Top bit of the Gray code into a two-flop synchronizer
+   * - FIFO stop flag
+     - ``u_reset_stop.core_stopped``
+     - ``u_reset_stop.u_stopped.stage1``
+     - core to hit
+     - Level into a two-flop synchronizer
+
+The top bit of a Gray pointer equals that of the binary pointer, so synthesis
+keeps one register for both, and the path into the top flop of each pointer
+synchronizer starts at the binary register.
+
+The reset bridges (``u_reset_hit_to_core`` and ``u_reset_core_to_hit``) are
+not in the table, because each one synchronizes the other domain's reset pin
+and not one of its registers. Their paths start at ``rst_hit_n`` or
+``rst_core_n``, are bounded by the ``set_max_delay`` on the reset pins, and
+stay constant in capture, where the resets are held high.
+
+``make crossings-table`` checks the table against the routed netlist. It
+fails on a group of paths that no row names or that two rows name, and on a
+row that names no paths.
 
 The paths between each fast domain and ``hclk`` (settings requests,
 transfer registers, acknowledges and counter snapshots) are bounded the same
