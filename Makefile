@@ -14,6 +14,8 @@ include tests/scan/scan.mk
 
 include tests/crossings/crossings.mk
 
+include tests/fifo/fifo.mk
+
 # Full sign-off: rebuild to GDS, run every check of the signoff command, then the project's own checks
 .PHONY: signoff
 signoff: $(RESULTS)/6_final.gds
