@@ -1,5 +1,6 @@
 // fretsaw-TRM top-level testbench
 `timescale 1ns/1ps
+`include "tb/fretsaw_clock.svh"
 
 module fretsaw_trm_tb;
 
@@ -31,27 +32,14 @@ module fretsaw_trm_tb;
   logic hclk = 1'b0;
   logic scan_clk = 1'b0;
 
-  initial begin
+  initial
     if (!$value$plusargs("period_ns=%f", hit_period))
       hit_period = 6.2375;
-    #1.3;
-    forever #(hit_period / 2.0) clk_hit = ~clk_hit;
-  end
 
-  initial begin
-    #2.1;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
-  end
-
-  initial begin
-    #0.7;
-    forever #(hclk_period / 2.0) hclk = ~hclk;
-  end
-
-  initial begin
-    #3.3;
-    forever #(scan_period / 2.0) scan_clk = ~scan_clk;
-  end
+  `FRETSAW_CLOCK(clk_hit, hit_period, 1.3, 1'b1)
+  `FRETSAW_CLOCK(clk_core, core_period, 2.1, 1'b1)
+  `FRETSAW_CLOCK(hclk, hclk_period, 0.7, 1'b1)
+  `FRETSAW_CLOCK(scan_clk, scan_period, 3.3, 1'b1)
 
   // design ports
   logic [31:0]  tdc_strobe = '0;
@@ -85,39 +73,7 @@ module fretsaw_trm_tb;
   // The only slave on the bus gets its own ready back.
   assign hready = hreadyout;
 
-  fretsaw_trm dut (
-    .clk_hit          (clk_hit),
-    .tdc_strobe       (tdc_strobe),
-    .tdc_lead         (tdc_lead),
-    .tdc_fine         (tdc_fine),
-    .ttc_accept       (ttc_accept),
-    .ttc_bunch_reset  (ttc_bunch_reset),
-    .ttc_event_reset  (ttc_event_reset),
-    .ttc_bunch_strobe (ttc_bunch_strobe),
-    .clk_core         (clk_core),
-    .link_data        (link_data),
-    .link_valid       (link_valid),
-    .link_ready       (link_ready),
-    .hclk             (hclk),
-    .hresetn          (hresetn),
-    .hsel             (hsel),
-    .haddr            (haddr),
-    .htrans           (htrans),
-    .hwrite           (hwrite),
-    .hsize            (hsize),
-    .hwdata           (hwdata),
-    .hready           (hready),
-    .hrdata           (hrdata),
-    .hreadyout        (hreadyout),
-    .hresp            (hresp),
-    .scan_clk         (scan_clk),
-    .test_mode        (test_mode),
-    .scan_en          (scan_en),
-    .scan_in          (scan_in),
-    .scan_out         (scan_out),
-    .rst_hit_n        (rst_hit_n),
-    .rst_core_n       (rst_core_n)
-  );
+  `include "tb/fretsaw_dut.svh"
 
   // run selection and case files
   string test_name;

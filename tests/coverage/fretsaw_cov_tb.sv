@@ -1,5 +1,6 @@
 // fretsaw-TRM register, counter, trigger and window testbench
 `timescale 1ns/1ps
+`include "tb/fretsaw_clock.svh"
 
 module fretsaw_cov_tb;
 
@@ -42,32 +43,16 @@ module fretsaw_cov_tb;
   logic hclk = 1'b0;
   logic scan_clk = 1'b0;
 
-  initial begin
-    void'($value$plusargs("period_ns=%f", hit_period));
-    #1.3;
-    forever #(hit_period / 2.0) clk_hit = ~clk_hit;
-  end
-
   // clk_core stops while core_running is low, as when its pad has no clock yet
   bit core_running = 1'b1;
 
-  initial begin
-    #2.1;
-    forever begin
-      #(core_period / 2.0);
-      clk_core = core_running ? ~clk_core : 1'b0;
-    end
-  end
+  initial
+    void'($value$plusargs("period_ns=%f", hit_period));
 
-  initial begin
-    #0.7;
-    forever #(hclk_period / 2.0) hclk = ~hclk;
-  end
-
-  initial begin
-    #3.3;
-    forever #(scan_period / 2.0) scan_clk = ~scan_clk;
-  end
+  `FRETSAW_CLOCK(clk_hit, hit_period, 1.3, 1'b1)
+  `FRETSAW_CLOCK(clk_core, core_period, 2.1, core_running)
+  `FRETSAW_CLOCK(hclk, hclk_period, 0.7, 1'b1)
+  `FRETSAW_CLOCK(scan_clk, scan_period, 3.3, 1'b1)
 
   // design ports
   logic [31:0]  tdc_strobe = '0;
@@ -91,43 +76,14 @@ module fretsaw_cov_tb;
   logic [31:0]  hrdata;
   logic         hreadyout;
   logic         hresp;
+  wire          test_mode = 1'b0;
+  wire          scan_en = 1'b0;
+  wire  [15:0]  scan_in = 16'd0;
   logic [15:0]  scan_out;
   logic         rst_hit_n = 1'b0;
   logic         rst_core_n = 1'b0;
 
-  fretsaw_trm dut (
-    .clk_hit          (clk_hit),
-    .tdc_strobe       (tdc_strobe),
-    .tdc_lead         (tdc_lead),
-    .tdc_fine         (tdc_fine),
-    .ttc_accept       (ttc_accept),
-    .ttc_bunch_reset  (ttc_bunch_reset),
-    .ttc_event_reset  (ttc_event_reset),
-    .ttc_bunch_strobe (ttc_bunch_strobe),
-    .clk_core         (clk_core),
-    .link_data        (link_data),
-    .link_valid       (link_valid),
-    .link_ready       (link_ready),
-    .hclk             (hclk),
-    .hresetn          (hresetn),
-    .hsel             (hsel),
-    .haddr            (haddr),
-    .htrans           (htrans),
-    .hwrite           (hwrite),
-    .hsize            (hsize),
-    .hwdata           (hwdata),
-    .hready           (hready),
-    .hrdata           (hrdata),
-    .hreadyout        (hreadyout),
-    .hresp            (hresp),
-    .scan_clk         (scan_clk),
-    .test_mode        (1'b0),
-    .scan_en          (1'b0),
-    .scan_in          (16'd0),
-    .scan_out         (scan_out),
-    .rst_hit_n        (rst_hit_n),
-    .rst_core_n       (rst_core_n)
-  );
+  `include "tb/fretsaw_dut.svh"
 
   // failures
   string test_name = "";
@@ -291,27 +247,9 @@ module fretsaw_cov_tb;
     hwrite = 1'b0;
   endtask
 
-  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
-    @(posedge hclk);
-    #1;
-    address_phase(address, 1'b1, 2'b10);
-    @(posedge hclk);
-    #1;
-    bus_idle();
-    hwdata = value;
-    @(posedge hclk);
-  endtask
+  wire bus_clock = hclk;
 
-  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
-    @(posedge hclk);
-    #1;
-    address_phase(address, 1'b0, 2'b10);
-    @(posedge hclk);
-    #1;
-    bus_idle();
-    @(negedge hclk);
-    value = hrdata;
-  endtask
+  `include "tb/fretsaw_ahb.svh"
 
   task automatic check_register(input logic [11:0] address, input logic [31:0] want);
     logic [31:0] value;

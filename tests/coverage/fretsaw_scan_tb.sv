@@ -1,5 +1,6 @@
 // fretsaw-TRM test mode testbench
 `timescale 1ns/1ps
+`include "tb/fretsaw_clock.svh"
 
 module fretsaw_scan_tb;
 
@@ -23,36 +24,23 @@ module fretsaw_scan_tb;
   logic scan_clk = 1'b0;
   bit   hclk_running = 1'b1;
 
-  initial begin
+  initial
     void'($value$plusargs("period_ns=%f", hit_period));
-    #1.3;
-    forever #(hit_period / 2.0) clk_hit = ~clk_hit;
-  end
-
-  initial begin
-    #2.1;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
-  end
 
   // hclk stops in test mode, where scan_clk runs the register domain
-  initial begin
-    #0.7;
-    forever begin
-      #(hclk_period / 2.0);
-      hclk = hclk_running ? ~hclk : 1'b0;
-    end
-  end
-
-  initial begin
-    #3.3;
-    forever #(scan_period / 2.0) scan_clk = ~scan_clk;
-  end
+  `FRETSAW_CLOCK(clk_hit, hit_period, 1.3, 1'b1)
+  `FRETSAW_CLOCK(clk_core, core_period, 2.1, 1'b1)
+  `FRETSAW_CLOCK(hclk, hclk_period, 0.7, hclk_running)
+  `FRETSAW_CLOCK(scan_clk, scan_period, 3.3, 1'b1)
 
   // design ports
   logic [31:0]  tdc_strobe = '0;
   logic [31:0]  tdc_lead = '0;
   logic [159:0] tdc_fine = '0;
   logic         ttc_accept = 1'b0;
+  wire          ttc_bunch_reset = 1'b0;
+  wire          ttc_event_reset = 1'b0;
+  wire          ttc_bunch_strobe = 1'b0;
   logic [31:0]  link_data;
   logic         link_valid;
   logic         link_ready = 1'b1;
@@ -61,7 +49,9 @@ module fretsaw_scan_tb;
   logic [11:0]  haddr = '0;
   logic [1:0]   htrans = 2'b00;
   logic         hwrite = 1'b0;
+  wire  [2:0]   hsize = 3'd2;
   logic [31:0]  hwdata = '0;
+  wire          hready = 1'b1;
   logic [31:0]  hrdata;
   logic         hreadyout;
   logic         hresp;
@@ -72,39 +62,7 @@ module fretsaw_scan_tb;
   logic         rst_hit_n = 1'b0;
   logic         rst_core_n = 1'b0;
 
-  fretsaw_trm dut (
-    .clk_hit          (clk_hit),
-    .tdc_strobe       (tdc_strobe),
-    .tdc_lead         (tdc_lead),
-    .tdc_fine         (tdc_fine),
-    .ttc_accept       (ttc_accept),
-    .ttc_bunch_reset  (1'b0),
-    .ttc_event_reset  (1'b0),
-    .ttc_bunch_strobe (1'b0),
-    .clk_core         (clk_core),
-    .link_data        (link_data),
-    .link_valid       (link_valid),
-    .link_ready       (link_ready),
-    .hclk             (hclk),
-    .hresetn          (hresetn),
-    .hsel             (hsel),
-    .haddr            (haddr),
-    .htrans           (htrans),
-    .hwrite           (hwrite),
-    .hsize            (3'd2),
-    .hwdata           (hwdata),
-    .hready           (1'b1),
-    .hrdata           (hrdata),
-    .hreadyout        (hreadyout),
-    .hresp            (hresp),
-    .scan_clk         (scan_clk),
-    .test_mode        (test_mode),
-    .scan_en          (scan_en),
-    .scan_in          (scan_in),
-    .scan_out         (scan_out),
-    .rst_hit_n        (rst_hit_n),
-    .rst_core_n       (rst_core_n)
-  );
+  `include "tb/fretsaw_dut.svh"
 
   int errors = 0;
 
@@ -142,36 +100,13 @@ module fretsaw_scan_tb;
   end
 
   // AHB-Lite master
-  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
-    @(posedge bus_clock);
-    #1;
-    hsel = 1'b1;
-    haddr = address;
-    htrans = 2'b10;
-    hwrite = 1'b1;
-    @(posedge bus_clock);
-    #1;
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwrite = 1'b0;
-    hwdata = value;
-    @(posedge bus_clock);
-  endtask
+  `include "tb/fretsaw_ahb.svh"
 
   task automatic check_register(input logic [11:0] address, input logic [31:0] want);
-    @(posedge bus_clock);
-    #1;
-    hsel = 1'b1;
-    haddr = address;
-    htrans = 2'b10;
-    hwrite = 1'b0;
-    @(posedge bus_clock);
-    #1;
-    hsel = 1'b0;
-    htrans = 2'b00;
-    @(negedge bus_clock);
-    if (hrdata !== want)
-      fail($sformatf("register %03h is %08h, expected %08h", address, hrdata, want));
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== want)
+      fail($sformatf("register %03h is %08h, expected %08h", address, value, want));
   endtask
 
   // events on the link

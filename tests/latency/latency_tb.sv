@@ -1,5 +1,6 @@
 // Hit path latency testbench
 `timescale 1ns/1ps
+`include "tb/fretsaw_clock.svh"
 
 module latency_tb;
 
@@ -14,18 +15,10 @@ module latency_tb;
   logic hclk = 1'b0;
   logic scan_clk = 1'b0;
 
-  initial begin
-    #1.1;
-    forever #(HIT_PERIOD / 2.0) clk_hit = ~clk_hit;
-  end
-
-  initial begin
-    #2.9;
-    forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
-  end
-
-  initial forever #10.0 hclk = ~hclk;
-  initial forever #20.0 scan_clk = ~scan_clk;
+  `FRETSAW_CLOCK(clk_hit, HIT_PERIOD, 1.1, 1'b1)
+  `FRETSAW_CLOCK(clk_core, CORE_PERIOD, 2.9, 1'b1)
+  `FRETSAW_CLOCK(hclk, 20.0, 0.0, 1'b1)
+  `FRETSAW_CLOCK(scan_clk, 40.0, 0.0, 1'b1)
 
   logic [31:0]  tdc_strobe = '0;
   logic [31:0]  tdc_lead = '0;
@@ -44,40 +37,20 @@ module latency_tb;
   logic         hreadyout;
   logic         hresp;
   logic [15:0]  scan_out;
+  wire          hready = hreadyout;
 
-  fretsaw_trm dut (
-    .clk_hit          (clk_hit),
-    .tdc_strobe       (tdc_strobe),
-    .tdc_lead         (tdc_lead),
-    .tdc_fine         (tdc_fine),
-    .ttc_accept       (1'b0),
-    .ttc_bunch_reset  (1'b0),
-    .ttc_event_reset  (1'b0),
-    .ttc_bunch_strobe (1'b0),
-    .clk_core         (clk_core),
-    .link_data        (link_data),
-    .link_valid       (link_valid),
-    .link_ready       (1'b1),
-    .hclk             (hclk),
-    .hresetn          (hresetn),
-    .hsel             (hsel),
-    .haddr            (haddr),
-    .htrans           (htrans),
-    .hwrite           (hwrite),
-    .hsize            (3'd2),
-    .hwdata           (hwdata),
-    .hready           (hreadyout),
-    .hrdata           (hrdata),
-    .hreadyout        (hreadyout),
-    .hresp            (hresp),
-    .scan_clk         (scan_clk),
-    .test_mode        (1'b0),
-    .scan_en          (1'b0),
-    .scan_in          (16'd0),
-    .scan_out         (scan_out),
-    .rst_hit_n        (rst_hit_n),
-    .rst_core_n       (rst_core_n)
-  );
+  // inputs this bench holds
+  wire          ttc_accept = 1'b0;
+  wire          ttc_bunch_reset = 1'b0;
+  wire          ttc_event_reset = 1'b0;
+  wire          ttc_bunch_strobe = 1'b0;
+  wire          link_ready = 1'b1;
+  wire  [2:0]   hsize = 3'd2;
+  wire          test_mode = 1'b0;
+  wire          scan_en = 1'b0;
+  wire  [15:0]  scan_in = 16'd0;
+
+  `include "tb/fretsaw_dut.svh"
 
   // SEC-DED code of a hit
   function automatic logic [31:0] coded(input logic [25:0] hit);
@@ -100,21 +73,9 @@ module latency_tb;
     return {^{check, hit}, check, hit};
   endfunction
 
-  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
-    @(posedge hclk);
-    #1;
-    hsel = 1'b1;
-    haddr = address;
-    htrans = 2'b10;
-    hwrite = 1'b1;
-    @(posedge hclk);
-    #1;
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwrite = 1'b0;
-    hwdata = value;
-    @(posedge hclk);
-  endtask
+  wire bus_clock = hclk;
+
+  `include "tb/fretsaw_ahb.svh"
 
   // expected hit in flight
   real    pin_time;

@@ -1,5 +1,6 @@
 // fretsaw-TRM four-state reset testbench
 `timescale 1ns/1ps
+`include "tb/fretsaw_clock.svh"
 
 module xprop_tb;
 
@@ -18,25 +19,10 @@ module xprop_tb;
   logic hclk = 1'b0;
   logic scan_clk = 1'b0;
 
-  initial begin
-    #1.1;
-    forever #(HIT_PERIOD / 2.0) clk_hit = ~clk_hit;
-  end
-
-  initial begin
-    #2.9;
-    forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
-  end
-
-  initial begin
-    #0.7;
-    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
-  end
-
-  initial begin
-    #3.3;
-    forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
-  end
+  `FRETSAW_CLOCK(clk_hit, HIT_PERIOD, 1.1, 1'b1)
+  `FRETSAW_CLOCK(clk_core, CORE_PERIOD, 2.9, 1'b1)
+  `FRETSAW_CLOCK(hclk, HCLK_PERIOD, 0.7, 1'b1)
+  `FRETSAW_CLOCK(scan_clk, SCAN_PERIOD, 3.3, 1'b1)
 
   // Every input is driven from time 0. The reset pins fall at 1 ns, so their assertion is an edge.
   logic [31:0]  tdc_strobe = '0;
@@ -58,6 +44,7 @@ module xprop_tb;
   logic [31:0]  hwdata = '0;
   logic [31:0]  hrdata;
   logic         hreadyout;
+  wire          hready = hreadyout;
   logic         hresp;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
@@ -66,39 +53,7 @@ module xprop_tb;
   logic         rst_hit_n = 1'b1;
   logic         rst_core_n = 1'b1;
 
-  fretsaw_trm dut (
-    .clk_hit          (clk_hit),
-    .tdc_strobe       (tdc_strobe),
-    .tdc_lead         (tdc_lead),
-    .tdc_fine         (tdc_fine),
-    .ttc_accept       (ttc_accept),
-    .ttc_bunch_reset  (ttc_bunch_reset),
-    .ttc_event_reset  (ttc_event_reset),
-    .ttc_bunch_strobe (ttc_bunch_strobe),
-    .clk_core         (clk_core),
-    .link_data        (link_data),
-    .link_valid       (link_valid),
-    .link_ready       (link_ready),
-    .hclk             (hclk),
-    .hresetn          (hresetn),
-    .hsel             (hsel),
-    .haddr            (haddr),
-    .htrans           (htrans),
-    .hwrite           (hwrite),
-    .hsize            (hsize),
-    .hwdata           (hwdata),
-    .hready           (hreadyout),
-    .hrdata           (hrdata),
-    .hreadyout        (hreadyout),
-    .hresp            (hresp),
-    .scan_clk         (scan_clk),
-    .test_mode        (test_mode),
-    .scan_en          (scan_en),
-    .scan_in          (scan_in),
-    .scan_out         (scan_out),
-    .rst_hit_n        (rst_hit_n),
-    .rst_core_n       (rst_core_n)
-  );
+  `include "tb/fretsaw_dut.svh"
 
   integer errors = 0;
   integer checks = 0;
@@ -160,35 +115,12 @@ module xprop_tb;
     end
 
   // AHB-Lite reads and writes, with hrdata checked in every read data phase
-  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
-    @(posedge hclk);
-    #1;
-    hsel = 1'b1;
-    haddr = address;
-    htrans = 2'b10;
-    hwrite = 1'b1;
-    @(posedge hclk);
-    #1;
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwrite = 1'b0;
-    hwdata = value;
-    @(posedge hclk);
-  endtask
+  wire bus_clock = hclk;
 
-  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
-    @(posedge hclk);
-    #1;
-    hsel = 1'b1;
-    haddr = address;
-    htrans = 2'b10;
-    hwrite = 1'b0;
-    @(posedge hclk);
-    #1;
-    hsel = 1'b0;
-    htrans = 2'b00;
-    @(negedge hclk);
-    value = hrdata;
+  `include "tb/fretsaw_ahb.svh"
+
+  task automatic read_known(input logic [11:0] address, output logic [31:0] value);
+    read_register(address, value);
     checks = checks + 1;
     if ($isunknown(value))
       report_x($sformatf("hrdata of register %03h", address), value);
@@ -198,8 +130,8 @@ module xprop_tb;
     logic [31:0] value;
     integer address;
     for (address = 0; address < 'h40; address = address + 4)
-      read_register(address[11:0], value);
-    read_register(12'h014, value);
+      read_known(address[11:0], value);
+    read_known(12'h014, value);
     $display("xprop: registers read %s, STATUS %h", when, value);
   endtask
 
