@@ -1,0 +1,166 @@
+R5: closing run R3's misses at their causes
+===========================================
+
+Run R3 left setup 79 ps short in ``func`` and ``capture``, one hold miss at
+an SRAM address pin, five SRAM read-data pins over their capacitance limit,
+seven scan inputs without a port buffer, one antenna net, ``clk_core``
+insertion at its limit and VSS with 23 times the drop of VDD. Each class is
+fixed where it arises, and run R5 rebuilds the block from synthesis with all
+of the fixes (8 threads). The figures before each change come from R3's
+sign-off run unless stated.
+
+Setup
+-----
+
+Sign-off's slow-corner report on R3 named three structures::
+
+   -0.0787  u_trigger_queue.u_fifo.u_read_pointer_sync.stage2[4] -> u_fifo.storage[13][19]
+   -0.0742  u_trigger_queue.u_time_sync.stage2[21] -> u_trigger_queue.now_bunch[0]
+   -0.0591  u_derandomizer.stage_count[15] -> u_derandomizer.stage_head[5][16]
+
+- **Time conversion.** Synthesis shared the 22 per-bit XOR reductions of
+  the Gray-to-binary conversion into one chain of 21 gates. The conversion
+  is now written as a parallel suffix XOR (shifts of 1, 2, 4, 8 and 16),
+  five gates deep, with the same function and no added cycle.
+- **Trigger queue full flag.** The flag compared the synchronized read
+  pointer with the write pointer and fed the write enables of 784 storage
+  flops through four levels of ``sg13g2_buf_1`` fanout buffers (0.48 to
+  0.76 ns each on 40 to 125 fF). The trigger queue's FIFO now registers the
+  flag: the register compares the write pointer's next value with the read
+  pointer as synchronized now. It can stay set one cycle longer than the
+  combinational flag and never clears early, so no entry is overwritten;
+  the queue frees an entry one ``clk_hit`` cycle later after a pop. The
+  staging FIFOs keep the combinational flag (parameter ``REGISTERED_FULL``).
+  The bench passes 16 of 16 items on the changed RTL.
+- **Estimates.** R2's estimate after the tree met setup within 17 ps and
+  the routed block read -1.33 ns. The correlation study
+  (``correlation_r3.rst``) measured each estimate against the extraction.
+  Every stage now scales wire capacitance by the corner (1.12 slow, 0.88
+  fast, as sign-off's extraction), repair estimates signal wires with a
+  detour scale of 1.25 on top and bounds slew at 0.8 ns, global routes are
+  estimated with layer values fitted to R3's extraction, and the margins
+  are 0.3 ns at global route and 0.5 ns in the ECO, from the optimism that
+  the study measured there.
+
+Hold
+----
+
+R3 missed hold by 0.5 ps at the fast corner on
+``g_bank[6].u_match_bank.read_pointer[10]`` to its SRAM's ``B_ADDR[3]``,
+after the ECO had repaired to 0.1 ns and routing moved the path. The SRAM
+asks up to 0.85 ns of hold at its inputs. After the tree's hold repair and
+after the ECO's, every SRAM input under 0.25 ns of hold slack at either
+corner, with more than 1 ns of setup slack, now gets a delay cell
+(``sg13g2_dlygate4sd3_1``) beside the pin.
+
+Electrical
+----------
+
+- **SRAM read data.** Each ``B_DOUT`` pin drove one ``sg13g2_mux2_1`` of the
+  read-word register that the placer had put at the middle of the SRAM's
+  pin row, up to 260 um away (``g_bank[0]`` ``B_DOUT[1]``: pin at x = 30 um,
+  load at x = 291 um, 80.6 fF against 64 fF). Placement now puts a
+  ``sg13g2_buf_4`` 3 um outside the SRAM's halo under every ``B_DOUT`` pin
+  and keeps the pin's net through repair.
+- **Scan inputs.** ``buffer_ports`` passed over the scan inputs, whose only
+  load is a flop's scan pin, on every run (R3's placed netlist has none of
+  the 16 buffered; later repair had buffered nine). Placement now buffers
+  every ``scan_in`` port that still drives a cell directly.
+- **Port buffers in the hit band.** R5's first placement put the new scan
+  input buffers in the hit band's fence, 1,100 um from their pins, and the
+  port buffers of ``scan_out`` and the link outputs sat there too, 1,160 to
+  1,250 um away. A buffer placed at its pin lies across the core's edge and
+  counted as outside the core, and ``join_regions`` gave every such cell to
+  the nearest fence, however far. Port buffers are now placed 5 um inside
+  the core, and a cell outside the core joins only a fence within 20 um. On
+  R5's global placement all 380 port buffers then lie within 60 um of their
+  pins. Earlier runs had the same fault for the output ports on the top and
+  right edges.
+
+Antenna
+-------
+
+The net over the ratio, ``u_trigger_queue.time_held_history[1]``, is a scan
+stitch: it runs on Metal2 to the scan input of
+``u_count_unpaired.group_count[1]`` (ratio 280.7 against 200). The ECO
+routes every net again from new global routes, and it had no repair on
+those routes::
+
+   global-route stage (R2):  52 nets over the ratio after routing, 0 after 2 rounds
+   ECO round (R2):          175 nets over, 0 after 3 rounds
+   ECO round (R3):          229 nets over, 1 after 3 rounds
+
+The ECO now repairs antennas on its global routes with jumpers and diodes
+before detailed routing, as the global-route stage does.
+
+Clock insertion
+---------------
+
+``make clock-check`` now prints the path to each clock's latest pin. On R3
+(extracted wires, slow corner)::
+
+   stage                             cell               wire     cell   arrival
+   clk_core                          port             0.4797   0.0000
+   clkbuf_0_clk_core                 sg13g2_buf_16    0.0026   0.3022   0.7819
+   clkbuf_1_0__f_clk_core            sg13g2_buf_16    0.0009   0.1146   0.8991
+   u_occ_core.u_clock_gate.u_cell    sg13g2_slgcp_1   0.0003   0.1387   1.0387
+   u_occ_core.u_clock_mux.u_cell     sg13g2_mux2_2    0.0209   0.3707   1.4097
+   clkbuf_regs_2_clk_core            sg13g2_buf_16    0.0007   0.2144   1.6449
+   clkbuf_0_core_clock_regs ... 7_94 (7 levels)       0.2914   1.3233   3.1069
+   clkbuf_leaf_674_core_clock_regs   sg13g2_buf_8     0.0010   0.2384   3.4995
+
+=============================== ========
+Part                            ns
+=============================== ========
+Pin to the controller           0.899
+Controller (gate and mux)       0.511
+Root buffers                    0.366
+Trunk and branches (7 levels)   1.615
+Leaf                            0.239
+=============================== ========
+
+The pin sits on the top edge between the second and third SRAM columns and
+the controller near the L's centroid, 840 um below it, as the plan places
+them. The tree builder put the port net's first buffer at its sinks, beside
+the controller, so the port itself drove 345 fF of wire (0.48 ns, with
+0.55 ns of slew into that buffer, which then took 0.30 ns). A
+``sg13g2_buf_16`` now sits at the pin and drives the long wire.
+
+The tree builder puts each tree's root at the middle of its sinks' bounding
+box, which for ``clk_core`` is the notch's inner corner, 450 um from the
+controller, so the controller's ``sg13g2_mux2_2`` drives that distance
+(0.37 to 0.40 ns). A trial on R5's placement moved the controller to the
+notch corner before the tree was built (``make clock-check`` on the
+estimated wires, 8 threads for R5 and 4 for the trial):
+
+============================== ============ ===========================
+``clk_core`` at the tree stage R5           Controller at the notch corner
+============================== ============ ===========================
+Pin buffer's output wire       0.207 ns     0.370 ns
+Controller's multiplexer       0.402 ns     0.277 ns
+Latest pin                     3.446 ns     3.426 ns
+Skew                           0.392 ns     0.392 ns
+============================== ============ ===========================
+
+The 0.13 ns gained at the multiplexer is lost, all but 20 ps, on the longer
+wire from the pin and its slower first buffer,
+so the controller stays where the plan puts it.
+
+IR drop
+-------
+
+R3 read 1.60% on VSS and 0.07% on VDD. The grid's SRAM halo (20 um) equalled
+the rows' cut, and two VSS rails whose edges reach 0.08 um past the cut kept
+their full length while pdngen dropped their 49 via stacks to TopMetal1
+under the SRAM columns, without a warning. The cells along those rails
+returned their current along up to 740 um of 0.44 um Metal1; the worst
+point was 19.1 mV at (2,700, 1,485.5) um. The grid's halo is now 1 um
+inside the cut, and the floorplan stage stops on any via stack that pdngen
+reports as left out (it fails on the old halo with 147 report lines).
+OpenROAD's own analysis of a copy of R3 with the 49 stacks added read
+0.45 mV (0.04%) on VSS and 0.83 mV (0.07%) on VDD.
+
+Results
+-------
+
+Run R5 is in progress; its figures are added when its stages finish.
