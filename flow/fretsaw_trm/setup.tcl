@@ -171,9 +171,12 @@ set layer_rc {
   TopMetal1 1.28e-05 1.37e-04
 }
 set via_resistance {Via1 20.0e-03 Via2 20.0e-03 Via3 20.0e-03 Via4 20.0e-03}
+# The clock wire is the fit to R3's extraction (0.153 fF and 1.0 ohm per Steiner um with vias):
+# on the platform's 2.49 ohm/um the tree stage trimmed leaves that the routed wires made the latest,
+# and run R5's routed clk_core spread from 2.548 to 3.275 ns.
 set wire_rc {
   signal {2.07259e-03 1.73072e-04}
-  clock {2.48603e-03 1.44812e-04}
+  clock {1.0e-03 1.53e-04}
 }
 
 # Global routing, with more room taken from the crowded lower layers
