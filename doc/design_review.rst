@@ -9,7 +9,7 @@ R10 come from the first review of the plan and rows S1 to S4 from a second
 one. Rows T1 to T7 come from a review of the floorplan that replaced the first
 one after run C2 (each SRAM facing its own matcher box, a 2,856 x 2,040 um L,
 later shrunk to 2,814 x 2,010 um). Row V1 was found by simulation, by the
-SEC-DED error injection of the coverage bench, and is open.
+SEC-DED error injection of the coverage bench.
 
 .. list-table::
    :header-rows: 1
@@ -229,9 +229,13 @@ SEC-DED error injection of the coverage bench, and is open.
        word twice and the next event carries the ``double error`` flag,
        against Matching rule 4 (a dropped hit is removed).
      - low
-     - Open: the RTL or the specification must change.
-     - Coverage bench run ``test=secded_kept`` fails on the present RTL and is
-       not among the sign-off runs. The sign-off run ``test=secded`` places
+     - Each channel of ``match_bank`` keeps the pointer past the last double
+       error that a search dropped without removing it, and such a word is
+       counted and flagged only when first decided. The mark is dropped when
+       the read pointer reaches it, and a hit reset clears it.
+     - Coverage bench run ``test=secded_kept``, among the sign-off runs. On
+       the RTL before the fix it failed (``SEC_UNCORRECTED`` read 2 for one
+       injected word, and the next event carried the flag). The sign-off run ``test=secded`` places
        its double errors where the search removes them (lookahead past the
        window), and checks single errors in hit, check and parity bits
        corrected in the sent hit and counted, double errors dropped, counted

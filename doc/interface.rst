@@ -248,7 +248,9 @@ into ``clk_core``, in whole bunches. For each trigger:
    one is queued and otherwise ``now - 4*LATENCY + WINDOW_OFFSET - 8``
    quarters (a trigger accepted now, less 2 bunches for the trigger queue's
    synchronizer). A hit that the next trigger may need stays, and is read
-   again by that trigger.
+   again by that trigger. A dropped word behind such a hit also stays until
+   the hit goes, but a double-bit error in it is counted and flagged only
+   once, in the event of the search that first dropped it.
 
 While no search runs, the matcher removes the oldest hit of each channel when
 it is stale against the reference window start, or when it is 7,936 quarters

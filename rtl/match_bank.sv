@@ -34,6 +34,12 @@ module match_bank #(
   logic            idling;
   logic [3:0]      pending;
   logic [3:0][6:0] channel_read_pointer;
+  logic [3:0][6:0] reported_limit;
+  logic [3:0]      reported_valid;
+  logic [6:0]      current_span;
+  logic [6:0]      reported_span;
+  logic            already_reported;
+  logic            report_double;
   logic [31:0]     read_word;
   logic [25:0]     fixed_hit;
   logic [13:0]     reference_start;
@@ -312,6 +318,30 @@ module match_bank #(
 
   assign read_pointer = channel_read_pointer;
 
+  // A double error that a search drops behind a kept hit stays in the ring
+  // and is read again by later searches and the idle scan. Each channel keeps
+  // the pointer past the last such word, so that a word is counted and
+  // flagged once. The mark is dropped when the read pointer reaches it.
+  assign current_span     = current_pointer - channel_read_pointer[current_lane];
+  assign reported_span    = reported_limit[current_lane] - channel_read_pointer[current_lane];
+  assign already_reported = reported_valid[current_lane] && current_span < reported_span;
+  assign report_double    = deciding && fixed_uncorrected && !already_reported;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reported_limit <= '0;
+      reported_valid <= '0;
+    end else if (clear) begin
+      reported_limit <= '0;
+      reported_valid <= '0;
+    end else if (report_double && !retire) begin
+      reported_limit[current_lane] <= current_pointer + 7'd1;
+      reported_valid[current_lane] <= 1'b1;
+    end else if (retire && following_pointer == reported_limit[current_lane]) begin
+      reported_valid[current_lane] <= 1'b0;
+    end
+  end
+
   // track channels still to search
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -381,7 +411,7 @@ module match_bank #(
       end else if (marker_push) begin
         ring_overflow_flag <= 1'b0;
       end
-      if (deciding && fixed_uncorrected) begin
+      if (report_double) begin
         double_error_flag <= 1'b1;
       end else if (marker_push) begin
         double_error_flag <= 1'b0;
@@ -401,7 +431,7 @@ module match_bank #(
       uncorrected <= 1'b0;
     end else begin
       corrected   <= deciding && searching && fixed_corrected && !retry;
-      uncorrected <= deciding && fixed_uncorrected;
+      uncorrected <= report_double;
     end
   end
 
