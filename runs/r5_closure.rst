@@ -163,4 +163,55 @@ OpenROAD's own analysis of a copy of R3 with the 49 stacks added read
 Results
 -------
 
-Run R5 is in progress; its figures are added when its stages finish.
+Run R5 ran from commit 558b283's scripts and RTL (8 threads), from synthesis,
+restarted from placement twice where a fault was found there (the scan
+inputs' buffers without supplies, then the port buffers in the hit band);
+its clock wires used the platform's values. The stage reports give the
+flow's own figures, at the slow corner in ``func``; the routed figures come
+from the first ECO round's extraction of the routed block, read with the
+flow's scripts (``make clock-check``'s script on ``6_2_eco_shift`` and an
+OpenSTA session on the same wires), not from ``signoff``.
+
+=================== ============ ============ ============ ==================
+Stage               Cells        Cell area    clk_core     clk_hit
+                                 (um2)        WNS/TNS (ns) WNS (ns)
+=================== ============ ============ ============ ==================
+Synthesis           54,709       893,485      \-           \-
+Placement           72,222       1,197,362    -0.410/-0.68 0.000
+Trees, repaired     77,450       1,299,172    -0.550/-31.3 0.000
+Global route        77,741       1,301,955    -0.580/-1.26 0.000 (0.30 margin)
+Routed (extracted)  \-           1,315,825    -0.45        met
+=================== ============ ============ ============ ==================
+
+Global routing had no overflow, detailed routing ended with no violation,
+and 20 nets were over the antenna ratio after routing (52 in R2); one round
+of 43 diodes cleared them. The synthesized cell count is the unit table's in
+the plan.
+
+Against R3 (R2's routed block before its first ECO round read -1.33 ns):
+
+======================================= ================== ==================
+Figure                                  R3 (final)         R5 (routed, before
+                                                           its ECO)
+======================================= ================== ==================
+Setup, ``func`` slow                    -0.079 ns          -0.45 ns
+``clk_hit`` insertion / skew            2.354 / 0.411 ns   2.218 / 0.298 ns
+``clk_core`` insertion / skew           3.5005 / 0.462 ns  3.275 / 0.727 ns
+SRAM ``B_DOUT`` over 64 fF              5                  0
+Scan inputs without a port buffer       7                  0
+Pins over their slew limit              (in sign-off)      1 (an SRAM address)
+Utilization                             52.5%              52.7%
+======================================= ================== ==================
+
+The worst routed paths before the ECO were ``now_bunch`` to
+``u_match_control.waited`` (-0.45 ns) and ``over_age`` (-0.21 ns), through a
+24-bit subtraction of three operands (30 cells, 5.6 ns of logic), then the
+banks' ``pending`` registers and an SRAM address (-0.17 to -0.19 ns). The
+matcher now registers the time less each window shift (commit 075bc13), one
+subtraction fewer on those paths, with the same decisions in every cycle.
+
+``clk_core``'s skew came from the tree stage's trim: on the platform's clock
+wire (2.49 ohm/um) it delayed leaves that the routed wires then made the
+latest, and the latest path runs through one of its buffers. The clock wire
+estimate is now the one fitted to R3's extraction (commit c3e475e). The
+ECO's own trim works on the extracted wires and brings the early leaves up.

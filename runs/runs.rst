@@ -210,6 +210,16 @@ A dash marks a figure that was not measured at that stage.
      - 0
      - 1,308,583
      - ``r1_r2_rebuild_and_eco.rst``
+   * - R5
+     - 558b283
+     - routed, first ECO round
+     - 0.000/0
+     - -0.45/\-
+     - +0.02
+     - 0
+     - 0
+     - 1,315,825
+     - ``r5_closure.rst``
 
 C1 ran the RTL of P1 and P2, from before the timing restructure, through
 every stage to learn what the later stages cost. Its timing is not a result
@@ -219,4 +229,6 @@ F1 to F6 take run P4's synthesized netlist (same RTL and synthesis
 settings). Routed rows give the flow's own report on the extracted wires;
 R1 to R3 read the same RTL and synthesis settings as F6 but keep the
 registers' names through synthesis; R3 continues R2's databases. Sign-off's
-figures for R3 stand in the README and ``signoff/pending``.
+figures for R3 stand in the README and ``signoff/pending``. R5 rebuilds from
+synthesis with the fixes to R3's misses; its row gives the routed block
+before its first ECO round, timed by the flow on its own extraction.
