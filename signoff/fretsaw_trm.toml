@@ -53,7 +53,7 @@ output_ns = [0.0, 10.0]
 [[extra_bench]]
 top = "fretsaw_cov_tb"
 files = ["tests/coverage/fretsaw_cov_tb.sv"]
-plusargs = ["+test=registers", "+test=counters", "+test=ttc", "+test=window +seed=3", "+test=flood", "+test=secded", "+test=core_stop", "+test=secded_kept"]
+plusargs = ["+test=registers", "+test=counters", "+test=ttc", "+test=window +seed=3", "+test=flood", "+test=secded", "+test=core_stop", "+test=secded_kept", "+test=core_reset"]
 
 [[extra_bench]]
 top = "fretsaw_scan_tb"

@@ -994,13 +994,11 @@ module fretsaw_cov_tb;
   // A core reset while clk_core is stopped. rst_core_n asserts asynchronously and its clk_hit side clears the write
   // sides of the staging FIFOs and the trigger queue (Resets), so triggers and hits that had passed the FIFOs before
   // the reset, which left them empty at nonzero pointers, never come back once the clock and the core logic restart.
-  task automatic core_stop_round(input int triggers);
+  task automatic core_stop_round(input int triggers, input int number);
     longint base;
     longint trigger_cycle;
-    int number;
     base = soon() + 8 * 2 + 16;
     hits.delete();
-    number = expected_events.size();
     for (int trigger = 0; trigger < triggers; trigger++) begin
       trigger_cycle = base + 20 * trigger;
       for (int bank = 0; bank < 8; bank++)
@@ -1018,7 +1016,7 @@ module fretsaw_cov_tb;
     start_up();
     set_up(32'hFFFF_FFFF, 2, 0, 8);
     $display("core_stop: events before the reset");
-    core_stop_round(5);
+    core_stop_round(5, expected_events.size());
     // clk_core stops, and its reset comes and goes while the clock is stopped
     @(posedge clk_core);
     core_running = 1'b0;
@@ -1039,9 +1037,83 @@ module fretsaw_cov_tb;
     check_register(HITS_DROPPED_STAGING, 32'd0);
     // The numbering keeps running through a core reset.
     $display("core_stop: events after the reset");
-    core_stop_round(4);
+    core_stop_round(4, expected_events.size());
     #(EXCHANGE_NS);
     check_register(EVENTS_SENT, 32'd4);
+  endtask
+
+  // A core reset alone, with clk_core running and rst_hit_n high. The staging FIFOs' read pointers have all left
+  // entry 0 when rst_core_n clears the read sides, and the write sides follow at a clk_hit edge. Hits stored before
+  // the reset and the trigger still queued are lost, and the event numbers keep counting (Resets). The first trigger
+  // after the reset has a window that still covers the lost hits, so any of them that came back would show.
+  localparam int HELD_LATENCY = 64;
+  localparam int HELD_WIDTH = 256;
+
+  task automatic run_core_reset();
+    longint held_base;
+    longint base;
+    longint trigger_cycle;
+    int number;
+    start_up();
+    set_up(32'hFFFF_FFFF, 2, 0, 8);
+
+    // five hits through each staging FIFO
+    $display("core_reset: events before the reset");
+    core_stop_round(5, 0);
+    number = 5;
+
+    // hits stored and a trigger queued at the reset
+    write_register(LATENCY, 32'(HELD_LATENCY));
+    write_register(WINDOW_WIDTH, 32'(HELD_WIDTH));
+    #(EXCHANGE_NS);
+    $display("core_reset: hits and a trigger held by the reset");
+    held_base = soon() + 8;
+    hits.delete();
+    for (int channel = 0; channel < 32; channel++)
+      add_hit(held_base + 3 * (channel % 4), channel, (5 * channel) % 32, 2, (3 * channel + 7) % 32);
+    plan_signal(held_base + 30, TTC_ACCEPT);
+    number++;
+    wait_cycle(held_base + 40);
+    pulse_core_reset(24);
+    $display("core_reset: rst_core_n released at %0.1f ns", $realtime);
+    #(EXCHANGE_NS);
+    if (event_first.size() != expected_events.size())
+      fail($sformatf("%0d events on the link after the core reset, without a trigger",
+                     event_first.size() - expected_events.size()));
+    expect_value("link_data after the core reset", link_data, 32'd0);
+    check_register(STATUS, 32'hC);
+    check_register(EVENTS_SENT, 32'd0);
+    check_register(TRIGGERS_ACCEPTED, 32'd6);
+    check_register(TRIGGERS_DROPPED, 32'd0);
+    check_register(HITS_DROPPED_STAGING, 32'd0);
+
+    // one hit on every channel, in a window that also holds the lost ones
+    $display("core_reset: hits after the reset");
+    base = soon() + 8;
+    trigger_cycle = base + 24;
+    if (held_base < trigger_cycle - 4 * HELD_LATENCY)
+      fail($sformatf("hits held by the reset at cycle %0d lie before the window of the trigger at cycle %0d",
+                     held_base, trigger_cycle));
+    hits.delete();
+    for (int channel = 0; channel < 32; channel++)
+      add_hit(base + 3 * (channel % 4), channel, (11 * channel + 2) % 32, 1 + channel % 3, (7 * channel) % 32);
+    plan_signal(trigger_cycle, TTC_ACCEPT);
+    expect_trigger(trigger_cycle, number, HELD_LATENCY, 0, HELD_WIDTH);
+    number++;
+    check_events();
+
+    // ten words through each staging FIFO since the reset, past the pointer wrap
+    write_register(LATENCY, 32'd2);
+    write_register(WINDOW_WIDTH, 32'd8);
+    #(EXCHANGE_NS);
+    $display("core_reset: events after the reset");
+    core_stop_round(6, number);
+    #(EXCHANGE_NS);
+    check_register(EVENTS_SENT, 32'd7);
+    check_register(TRIGGERS_ACCEPTED, 32'd13);
+    check_register(TRIGGERS_DROPPED, 32'd0);
+    check_register(HITS_DROPPED_STAGING, 32'd0);
+    check_register(HITS_DROPPED_RING, 32'd0);
   endtask
 
   // SEC-DED errors in the ring buffers. The injector bound into each SRAM model
@@ -1433,6 +1505,7 @@ module fretsaw_cov_tb;
       "secded":    run_secded();
       "secded_kept": run_secded_kept();
       "core_stop": run_core_stop();
+      "core_reset": run_core_reset();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     #1000;
