@@ -210,6 +210,31 @@ banks' ``pending`` registers and an SRAM address (-0.17 to -0.19 ns). The
 matcher now registers the time less each window shift (commit 075bc13), one
 subtraction fewer on those paths, with the same decisions in every cycle.
 
+After the first ECO round (repair on the extraction, every net routed
+again, the flow's report on the new extraction):
+
+======================================= ==================
+Figure                                  R5, first ECO round
+======================================= ==================
+Standard cells / area                   80,477 / 1,338,450 um2 (53.3%)
+Setup, ``clk_core`` slow                -0.228 ns, TNS -0.74 ns
+Setup, ``clk_hit`` slow                 met, 0.822 ns on the worst group
+Hold, fast corner                       -0.009 ns (``clk_core``)
+Antennas after routing again            22 nets, 0 after one round of 39 diodes
+Route violations                        0
+======================================= ==================
+
+R3's first round had read -0.392 ns. The worst paths left are
+``g_bank[4].u_ring_buffer.write_pointer[11]`` to its SRAM's ``B_ADDR[1]``
+(-0.228 ns, 6.16 ns of logic), ``now_bunch`` to ``over_age`` (-0.136 ns, on
+the RTL before commit 075bc13), and two SRAM reads of ``g_bank[2]``
+(``B_DOUT[31]`` and ``B_DOUT[24]`` to ``read_word``, -0.070 and -0.032 ns).
+The last pair is new: the buffer now placed under each read-data pin adds
+its delay to the read path, which had little slack to give. The read-word
+register itself belongs at the pin, which the next placement must do by
+query. The second ECO round was running when this record was written and
+gave no figure.
+
 ``clk_core``'s skew came from the tree stage's trim: on the platform's clock
 wire (2.49 ohm/um) it delayed leaves that the routed wires then made the
 latest, and the latest path runs through one of its buffers. The clock wire

@@ -212,13 +212,13 @@ A dash marks a figure that was not measured at that stage.
      - ``r1_r2_rebuild_and_eco.rst``
    * - R5
      - 558b283
-     - routed, first ECO round
+     - first ECO round
      - 0.000/0
-     - -0.45/\-
-     - +0.02
+     - -0.228/-0.74
+     - -0.009
      - 0
      - 0
-     - 1,315,825
+     - 1,338,450
      - ``r5_closure.rst``
 
 C1 ran the RTL of P1 and P2, from before the timing restructure, through
@@ -230,5 +230,6 @@ settings). Routed rows give the flow's own report on the extracted wires;
 R1 to R3 read the same RTL and synthesis settings as F6 but keep the
 registers' names through synthesis; R3 continues R2's databases. Sign-off's
 figures for R3 stand in the README and ``signoff/pending``. R5 rebuilds from
-synthesis with the fixes to R3's misses; its row gives the routed block
-before its first ECO round, timed by the flow on its own extraction.
+synthesis with the fixes to R3's misses; its row gives the block after its
+first ECO round, timed by the flow on its own extraction (-0.45 ns routed
+before that round).
