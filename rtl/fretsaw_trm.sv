@@ -288,7 +288,6 @@ module fretsaw_trm #(
   logic [48:0] trigger_next;
   logic        trigger_pop;
   logic [21:0] now_bunch;
-  logic [21:0] now_bunch_next;
 
   trigger_queue u_trigger_queue (
     .hit_clk           (hit_clock),
@@ -313,8 +312,7 @@ module fretsaw_trm #(
     .next_valid        (trigger_next_valid),
     .next_trigger      (trigger_next),
     .trigger_pop       (trigger_pop),
-    .now_bunch         (now_bunch),
-    .now_bunch_next    (now_bunch_next)
+    .now_bunch         (now_bunch)
   );
 
   // match control
@@ -340,7 +338,6 @@ module fretsaw_trm #(
     .next_trigger       (trigger_next),
     .trigger_pop        (trigger_pop),
     .now_bunch          (now_bunch),
-    .now_bunch_next     (now_bunch_next),
     .latency            (latency),
     .window_offset      (window_offset),
     .window_width       (window_width),

@@ -12,7 +12,6 @@ module match_control (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        trigger_pop,
   input  logic [21:0] now_bunch,
-  input  logic [21:0] now_bunch_next,
   input  logic [10:0] latency,
   input  logic [7:0]  window_offset,
   input  logic [9:0]  window_width,
@@ -34,8 +33,6 @@ module match_control (
   localparam logic [23:0] QUEUE_DELAY = 24'd8;
 
   logic [23:0] now_time;
-  logic [23:0] start_base;
-  logic [23:0] end_base;
   logic [23:0] latency_span;
   logic [23:0] offset;
 
@@ -94,27 +91,13 @@ module match_control (
     end
   end
 
-  // Register the time less each shift from the next values of both, so that
-  // they equal now_time - start_shift and now_time - end_shift in every cycle
-  // and the age and wait rules take one subtraction each. With three operands
-  // these paths missed setup by 0.45 ns on run R5's routed wires.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_base <= 24'd0;
-      end_base   <= 24'd0;
-    end else begin
-      start_base <= {now_bunch_next, 2'b00} - (offset - latency_span);
-      end_base   <= {now_bunch_next, 2'b00} - (offset - latency_span + 24'(window_width));
-    end
-  end
-
   // place both candidate heads and apply the age and wait rules to each
   assign this_start      = 14'(trigger[23:0] + start_shift);
   assign following_start = 14'(next_trigger[23:0] + start_shift);
-  assign this_age        = start_base - trigger[23:0];
-  assign following_age   = start_base - next_trigger[23:0];
-  assign this_wait       = end_base - trigger[23:0];
-  assign following_wait  = end_base - next_trigger[23:0];
+  assign this_age        = now_time - start_shift - trigger[23:0];
+  assign following_age   = now_time - start_shift - next_trigger[23:0];
+  assign this_wait       = now_time - end_shift - trigger[23:0];
+  assign following_wait  = now_time - end_shift - next_trigger[23:0];
 
   assign this_over_age      = this_age >= AGE_LIMIT;
   assign following_over_age = following_age >= AGE_LIMIT;

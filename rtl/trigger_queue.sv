@@ -25,8 +25,7 @@ module trigger_queue (
   output logic        next_valid,
   output logic [48:0] next_trigger,
   input  logic        trigger_pop,
-  output logic [21:0] now_bunch,
-  output logic [21:0] now_bunch_next
+  output logic [21:0] now_bunch
 );
 
   localparam int HOLD_CYCLES = 10;
@@ -188,14 +187,13 @@ module trigger_queue (
     time_binary_in_core = partial;
   end
 
-  // Export the next value too, so that the matcher can register sums of it
-  assign now_bunch_next = hit_reset_in_core ? '0 : time_binary_in_core;
-
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       now_bunch <= '0;
+    end else if (hit_reset_in_core) begin
+      now_bunch <= '0;
     end else begin
-      now_bunch <= now_bunch_next;
+      now_bunch <= time_binary_in_core;
     end
   end
 
