@@ -72,16 +72,16 @@ $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_2_route.odb flow/lib/fill.tcl
 	$(call run_openroad,flow/lib/fill.tcl,6_1_fill)
 
 # Two ECO rounds, each a shift-mode repair and then a functional one that routes the block again
-$(RESULTS)/6_2_eco_shift.odb: $(RESULTS)/6_1_fill.odb flow/$(DESIGN)/eco_shift.tcl
+$(RESULTS)/6_2_eco_shift.odb: $(RESULTS)/6_1_fill.odb flow/$(DESIGN)/eco_shift.tcl flow/lib/eco_nets.tcl
 	export ECO_INPUT=6_1_fill ECO_OUTPUT=6_2_eco_shift; $(call run_openroad,flow/$(DESIGN)/eco_shift.tcl,6_2_eco_shift)
 
-$(RESULTS)/6_2_eco.odb: $(RESULTS)/6_2_eco_shift.odb flow/$(DESIGN)/eco.tcl flow/lib/antenna_repair.tcl
+$(RESULTS)/6_2_eco.odb: $(RESULTS)/6_2_eco_shift.odb flow/$(DESIGN)/eco.tcl flow/lib/eco_nets.tcl flow/lib/antenna_repair.tcl
 	export ECO_INPUT=6_2_eco_shift ECO_OUTPUT=6_2_eco; $(call run_openroad,flow/$(DESIGN)/eco.tcl,6_2_eco)
 
-$(RESULTS)/6_3_eco_shift.odb: $(RESULTS)/6_2_eco.odb flow/$(DESIGN)/eco_shift.tcl
+$(RESULTS)/6_3_eco_shift.odb: $(RESULTS)/6_2_eco.odb flow/$(DESIGN)/eco_shift.tcl flow/lib/eco_nets.tcl
 	export ECO_INPUT=6_2_eco ECO_OUTPUT=6_3_eco_shift; $(call run_openroad,flow/$(DESIGN)/eco_shift.tcl,6_3_eco_shift)
 
-$(RESULTS)/6_3_eco.odb: $(RESULTS)/6_3_eco_shift.odb flow/$(DESIGN)/eco.tcl flow/lib/antenna_repair.tcl
+$(RESULTS)/6_3_eco.odb: $(RESULTS)/6_3_eco_shift.odb flow/$(DESIGN)/eco.tcl flow/lib/eco_nets.tcl flow/lib/antenna_repair.tcl
 	export ECO_INPUT=6_3_eco_shift ECO_OUTPUT=6_3_eco; $(call run_openroad,flow/$(DESIGN)/eco.tcl,6_3_eco)
 
 $(RESULTS)/6_final.odb: $(RESULTS)/6_3_eco.odb flow/lib/final.tcl

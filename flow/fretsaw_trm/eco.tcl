@@ -1,6 +1,7 @@
 # fretsaw_trm timing ECO
 source flow/lib/common.tcl
 source flow/lib/report.tcl
+source flow/lib/eco_nets.tcl
 
 # Run in rounds, each from the last one's database, since routing the block again moves slack
 set eco_input $::env(ECO_INPUT)
@@ -11,54 +12,9 @@ read_constraints func
 set_wires
 set block [ord::get_db_block]
 
-# Every signal net is routed again below and antenna repair then places its own diodes, so the
-# last round's diodes go first: legalizing kept three of them across a fence's edge in run R2's
-# second round (DPL-0033)
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-    odb::dbInst_destroy $inst
-    incr diodes
-  }
-}
-puts "ECO: $diodes antenna diodes removed"
-
-# The last round's repair moved some buffers' loads to others and left them driving diodes alone. With
-# the diodes gone their outputs drive nothing, and the router stops on such a pin (DRT-0222, run R3):
-# remove each combinational cell whose output net has no load, until none is left
-set dead_cells 0
-set found 1
-while {$found} {
-  set found 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [$master isSequential]} {
-      continue
-    }
-    set outputs {}
-    set loads 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [$iterm getNet]
-        lappend outputs $net
-        if {$net ne "NULL"} {
-          incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-        }
-      }
-    }
-    # Only an output net without loads: the tree's dummy loads have no output net, and stay
-    if {[llength $outputs] == 1 && [lindex $outputs 0] ne "NULL" && $loads == 0} {
-      set net [lindex $outputs 0]
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-        odb::dbNet_destroy $net
-      }
-      incr dead_cells
-      set found 1
-    }
-  }
-}
-puts "ECO: $dead_cells cells removed that drove nothing"
+# Note the nets that the shift round unrouted
+set shift_changed [eco_unrouted_nets]
+puts "ECO: [llength $shift_changed] nets unrouted by the shift round"
 
 # Extract the routed wires
 write_corner_parasitics ${eco_output}_before
@@ -79,15 +35,15 @@ puts "ECO: [sta::max_slew_violation_count] pins over $repair_max_transition ns o
 report_worst_slack -max
 report_worst_slack -min
 
-# Note every cell's master before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+# Note every cell and net before the repair
+set snapshot [eco_snapshot]
 
-# Trim the trees' skew on the extracted wires, then repair slew, capacitance, setup and hold.
+# Trim the trees' skew on the extracted wires, with a buffer ahead of a leaf taken as 0.37 ns
+# (0.365 ns routed in run R5), then repair slew, capacitance, setup and hold.
 # Sign-off found 190 pins over the slew limit and 63 over the capacitance limit on run F6.
-trim_clock_skew $eco_skew_target $clock_trim_rounds $clock_trim_buffer 0 ${eco_output}_trim
+set_propagated_clock [all_clocks]
+set trim_delay 0.37
+eco_trim_clock_skew $eco_skew_target $trim_delay $clock_trim_buffer ${eco_output}_trim
 repair_clock_sink_slew $eco_clock_slew_limit $clock_sink_buffer $clock_macro_buffer ${eco_output}_sink
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
@@ -104,31 +60,29 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Let the new cells join the fence they fall in: 13 hold buffers in the hit band found no site
-# outside it in run R2 (DPL-0036). Then legalize with every cell that the repair left as it was
-# locked, so that only new and resized cells move, and release them.
+# outside it in run R2 (DPL-0036). Then legalize with every unchanged cell locked.
 join_regions
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "ECO: [llength $locked] unchanged cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] free to move"
-set legal [expr {![catch {detailed_placement} message]}]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-if {!$legal} {
-  puts "ECO: legalization with unchanged cells locked failed ($message), legalizing every cell"
-  detailed_placement
-}
+eco_legalize $snapshot
 global_connect
 
-# Route every signal net again from new global routes. Reading the routed wires back, the router
-# stopped on non-orthogonal pin connections (DRT-1010), so no wire is kept.
+# Route the changed nets globally, and those that the shift round unrouted, and keep every other
+# net's global route. A fresh global route moved slack by up to 0.9 ns in run R5's first round
+# (g_bank[4]'s write address, a 153 um net routed at 413 um). The incremental global route
+# starts after the repair: started before, it stopped on a removed buffer chain (GRT-0703).
+set changed [eco_changed_nets $snapshot]
+eco_unroute $changed
+set unrouted [eco_unrouted_nets]
+puts "ECO: [llength $changed] nets changed, [llength $unrouted] nets to route globally"
+write_db $results/${eco_output}_repaired.odb
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+eco_mark_dirty $unrouted
+global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
+
+# Route every signal net again in detail along its global route. Kept wires stopped the router
+# where they reach a pin off the routing grid, an SRAM's or a port's (DRT-1010).
 set rerouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -136,31 +90,10 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "ECO: $rerouted nets to route again"
-set lone {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
-    lappend lone [$net getName]
-  }
-}
-if {[llength $lone]} {
-  puts "ECO: [llength $lone] nets with a single pin: [lrange $lone 0 9]"
-}
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $reports/${eco_output}_congestion.rpt -verbose
+puts "ECO: $rerouted more nets to route in detail"
 
-# Repair antennas on the global routes with jumpers and diodes, as the global-route stage does.
-# Without it 175 to 229 nets were over the ratio after routing again, against 52 after the
-# first routing (runs R2 and R3), and three rounds of diodes left one scan net over.
-repair_antennas
-global_route -start_incremental
-join_regions
-detailed_placement
-global_connect
-global_route -end_incremental
-
+# Route in detail, then repair antennas on the detailed routes, since repair_antennas takes no
+# incremental global route (GRT-0045)
 detailed_route -output_drc $reports/${eco_output}_drc.rpt
 set antenna_stage $eco_output
 source flow/lib/antenna_repair.tcl
@@ -169,4 +102,8 @@ global_connect
 check_placement -verbose
 
 save_stage $eco_output
+
+# Report on the new wires
+write_corner_parasitics $eco_output
+read_corner_parasitics $eco_output
 report_stage $eco_output

@@ -1,0 +1,166 @@
+# ECO net bookkeeping
+
+# Note each cell's master and place, and each signal net's pins
+proc eco_snapshot {} {
+  set cells {}
+  set nets {}
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [eco_net_pins $net]
+    }
+  }
+  return [list $cells $nets]
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# List the signal nets that a repair changed: new nets, nets whose pins changed, and the
+# nets of every new, resized or moved cell
+proc eco_changed_nets {snapshot} {
+  lassign $snapshot cells nets
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne $state} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [eco_net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+  return [dict values $changed]
+}
+
+# List the signal nets with two or more pins and no wire
+proc eco_unrouted_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Remove the wires of the given nets, so that only they are routed again
+proc eco_unroute {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Mark nets for the incremental global route by connecting one of their pins again
+proc eco_mark_dirty {nets} {
+  foreach net $nets {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $net setDoNotTouch $kept
+    }
+  }
+}
+
+# Legalize with every unchanged cell locked, so that only new, resized and moved cells move
+proc eco_legalize {snapshot} {
+  lassign $snapshot cells
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "ECO: [llength $locked] unchanged cells locked, [expr {[llength [$::block getInsts]] - [llength $locked]}] free to move"
+  set legal [expr {![catch {detailed_placement} message]}]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$legal} {
+    puts "ECO: legalization with unchanged cells locked failed ($message), legalizing every cell"
+    detailed_placement
+  }
+}
+
+# Put a buffer ahead of each leaf buffer of clk_hit and clk_core whose earliest register or SRAM
+# comes more than the target before the clock's latest, if its latest then stays within the
+# clock's latest. The tree stage's trim delayed whole leaves by their earliest pin and made
+# some of them the latest (run R5's first round: skew 0.795 ns, a leaf 0.73 ns later). One
+# round, since new nets carry no extracted wire and a second round reads them short.
+proc eco_trim_clock_skew {target delay buffer prefix} {
+  set trims 0
+  foreach clock {clk_hit clk_core} {
+    set latest 0.0
+    set leaves {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      if {[string match u_occ_* [get_full_name $pin]]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      set latest [expr {max($latest, $arrival)}]
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set leaf [get_cells -of_objects $driver]
+      if {![string match sg13g2_buf_* [get_property $leaf ref_name]]} {
+        continue
+      }
+      set name [get_full_name $leaf]
+      if {[dict exists $leaves $name]} {
+        lassign [dict get $leaves $name] first last
+        dict set leaves $name [list [expr {min($first, $arrival)}] [expr {max($last, $arrival)}]]
+      } else {
+        dict set leaves $name [list $arrival $arrival]
+      }
+    }
+    set threshold [expr {$latest - $target}]
+    set early 0
+    set delayed 0
+    dict for {name span} $leaves {
+      lassign $span first last
+      if {$first >= $threshold} {
+        continue
+      }
+      incr early
+      if {$last + $delay > $latest} {
+        continue
+      }
+      incr trims
+      incr delayed
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/A] -buffer_name ${prefix}_$trims \
+        -net_name ${prefix}_${trims}_net
+    }
+    puts [format "Clock trim, %s: latest %.3f ns, %d leaves with a pin before %.3f ns, %d delayed" \
+      $clock $latest $early $threshold $delayed]
+  }
+  return $trims
+}
