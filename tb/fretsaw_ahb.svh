@@ -1,11 +1,6 @@
-// AHB-Lite master of the fretsaw_trm benches: one transfer at a time
-//
-// Included inside a bench module that declares bus_clock, the clock of the
-// register domain, and drives hsel, haddr, htrans, hwrite and hwdata (hsize and
-// hready are the bench's). Each transfer's address phase starts 1 ns after a
-// rising bus_clock edge, and a read takes hrdata at the falling edge of its data
-// phase.
+// AHB-Lite bench master
 
+  // One transfer at a time, timed by the bench's bus_clock
   task automatic write_register(input logic [11:0] address, input logic [31:0] value);
     @(posedge bus_clock);
     #1;

@@ -1,8 +1,22 @@
-// The block under test, as every fretsaw_trm bench instantiates it
-//
-// Included inside a bench module, after the bench has declared a signal of each
-// port's name: variables for the inputs it drives, wires for the outputs and for
-// inputs it ties (wire test_mode = 1'b0;).
+// Block under test
+
+  // Outputs, and the inputs that every bench starts at rest. The bench declares the other inputs
+  // before this file, as variables where it drives them and as wires where it ties them.
+  logic [31:0]  tdc_strobe = '0;
+  logic [31:0]  tdc_lead = '0;
+  logic [159:0] tdc_fine = '0;
+  logic [31:0]  link_data;
+  logic         link_valid;
+  logic         hsel = 1'b0;
+  logic [11:0]  haddr = '0;
+  logic [1:0]   htrans = 2'b00;
+  logic         hwrite = 1'b0;
+  logic [2:0]   hsize = 3'd2;
+  logic [31:0]  hwdata = '0;
+  logic [31:0]  hrdata;
+  logic         hreadyout;
+  logic         hresp;
+  logic [15:0]  scan_out;
 
   fretsaw_trm dut (
     .clk_hit          (clk_hit),

@@ -1,11 +1,9 @@
 // fretsaw-TRM top-level testbench
 `timescale 1ns/1ps
-`include "tb/fretsaw_clock.svh"
 
 module fretsaw_trm_tb;
 
   localparam int WORDS = 65536;
-  localparam int MAX_ERRORS = 10;
 
   localparam logic [7:0] MODE_LOST_TO_RESET    = 8'h01;
   localparam logic [7:0] MODE_HIT_RESET_CLOSE  = 8'h02;
@@ -21,59 +19,26 @@ module fretsaw_trm_tb;
   localparam logic [5:0] FLAG_HIT_RESET      = 6'h10;
   localparam logic [5:0] FLAG_TRIGGER_LOST   = 6'h20;
 
-  // clocks
-  real hit_period = 6.2375;
-  real core_period = 7.2727;
-  real hclk_period = 20.0;
-  real scan_period = 40.0;
-
-  logic clk_hit = 1'b0;
-  logic clk_core = 1'b0;
-  logic hclk = 1'b0;
-  logic scan_clk = 1'b0;
-
-  initial
-    if (!$value$plusargs("period_ns=%f", hit_period))
-      hit_period = 6.2375;
-
-  `FRETSAW_CLOCK(clk_hit, hit_period, 1.3, 1'b1)
-  `FRETSAW_CLOCK(clk_core, core_period, 2.1, 1'b1)
-  `FRETSAW_CLOCK(hclk, hclk_period, 0.7, 1'b1)
-  `FRETSAW_CLOCK(scan_clk, scan_period, 3.3, 1'b1)
+  `include "tb/fretsaw_bench.svh"
 
   // design ports
-  logic [31:0]  tdc_strobe = '0;
-  logic [31:0]  tdc_lead = '0;
-  logic [159:0] tdc_fine = '0;
   logic         ttc_accept = 1'b0;
   logic         ttc_bunch_reset = 1'b0;
   logic         ttc_event_reset = 1'b0;
   logic         ttc_bunch_strobe = 1'b0;
-  logic [31:0]  link_data;
-  logic         link_valid;
   logic         link_ready = 1'b0;
   logic         hresetn = 1'b0;
-  logic         hsel = 1'b0;
-  logic [11:0]  haddr = '0;
-  logic [1:0]   htrans = 2'b00;
-  logic         hwrite = 1'b0;
-  logic [2:0]   hsize = 3'd2;
-  logic [31:0]  hwdata = '0;
   logic         hready;
-  logic [31:0]  hrdata;
-  logic         hreadyout;
-  logic         hresp;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
   logic [15:0]  scan_in = '0;
-  logic [15:0]  scan_out;
   logic         rst_hit_n = 1'b0;
   logic         rst_core_n = 1'b0;
 
+  `include "tb/fretsaw_dut.svh"
+
   // The only slave on the bus gets its own ready back.
   assign hready = hreadyout;
-
-  `include "tb/fretsaw_dut.svh"
 
   // run selection and case files
   string test_name;
@@ -81,16 +46,6 @@ module fretsaw_trm_tb;
   logic [31:0] stimulus [WORDS];
   logic [31:0] control [WORDS];
   logic [31:0] expected [WORDS];
-  int    errors = 0;
-
-  task automatic fail(input string message);
-    errors++;
-    $display("BENCH FAIL: %s (at %0.1f ns)", message, $realtime);
-    if (errors >= MAX_ERRORS) begin
-      $display("BENCH FAIL: %0d errors, stopping", errors);
-      $finish;
-    end
-  endtask
 
   function automatic bit has_end(input logic [31:0] memory [WORDS], input logic [31:0] marker, input logic [31:0] mask);
     for (int index = 0; index < WORDS; index++)
@@ -540,17 +495,9 @@ module fretsaw_trm_tb;
   end
 
   // link ready
-  int link_mode = 0;
   int ready_chance = 256;
 
-  always @(posedge clk_core) begin
-    #1;
-    case (link_mode)
-      0: link_ready = 1'b1;
-      1: link_ready = 1'b0;
-      default: link_ready = ($urandom() % 256) < ready_chance;
-    endcase
-  end
+  `include "tb/fretsaw_link_ready.svh"
 
   // AHB-Lite master
   task automatic ahb_transfers(input int start, input int count);
@@ -751,10 +698,7 @@ module fretsaw_trm_tb;
             fail($sformatf("stimulus stopped at record %0d", stimulus_index));
           $display("%0d events checked, %0d triggers dropped at a full queue, %0d hits dropped in staging, flags seen %02h",
                    events_seen, queue_drops, staging_missing, flags_seen);
-          if (errors == 0)
-            $display("BENCH PASS");
-          else
-            $display("BENCH FAIL: %0d errors", errors);
+          print_verdict();
           $finish;
         end
         default: begin

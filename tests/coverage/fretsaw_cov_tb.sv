@@ -1,23 +1,9 @@
 // fretsaw-TRM register, counter, trigger and window testbench
 `timescale 1ns/1ps
-`include "tb/fretsaw_clock.svh"
 
 module fretsaw_cov_tb;
 
-  localparam logic [11:0] CONTROL              = 12'h000;
-  localparam logic [11:0] CHANNEL_ENABLE       = 12'h004;
-  localparam logic [11:0] LATENCY              = 12'h008;
-  localparam logic [11:0] WINDOW_OFFSET        = 12'h00C;
-  localparam logic [11:0] WINDOW_WIDTH         = 12'h010;
-  localparam logic [11:0] STATUS               = 12'h014;
-  localparam logic [11:0] HITS_DROPPED_STAGING = 12'h020;
-  localparam logic [11:0] TRAILING_UNPAIRED    = 12'h024;
-  localparam logic [11:0] TRIGGERS_ACCEPTED    = 12'h028;
-  localparam logic [11:0] TRIGGERS_DROPPED     = 12'h02C;
-  localparam logic [11:0] HITS_DROPPED_RING    = 12'h030;
-  localparam logic [11:0] SEC_CORRECTED        = 12'h034;
-  localparam logic [11:0] SEC_UNCORRECTED      = 12'h038;
-  localparam logic [11:0] EVENTS_SENT          = 12'h03C;
+  `include "tb/fretsaw_registers.svh"
 
   localparam logic [5:0] FLAG_HIT_LIMIT     = 6'h01;
   localparam logic [5:0] FLAG_DOUBLE_ERROR  = 6'h02;
@@ -32,72 +18,28 @@ module fretsaw_cov_tb;
   // Settling time of a register write or a counter read through the exchanges
   localparam real EXCHANGE_NS = 400.0;
 
-  // clocks
-  real hit_period = 6.2375;
-  real core_period = 7.2727;
-  real hclk_period = 20.0;
-  real scan_period = 40.0;
-
-  logic clk_hit = 1'b0;
-  logic clk_core = 1'b0;
-  logic hclk = 1'b0;
-  logic scan_clk = 1'b0;
-
-  // clk_core stops while core_running is low, as when its pad has no clock yet
-  bit core_running = 1'b1;
-
-  initial
-    void'($value$plusargs("period_ns=%f", hit_period));
-
-  `FRETSAW_CLOCK(clk_hit, hit_period, 1.3, 1'b1)
-  `FRETSAW_CLOCK(clk_core, core_period, 2.1, core_running)
-  `FRETSAW_CLOCK(hclk, hclk_period, 0.7, 1'b1)
-  `FRETSAW_CLOCK(scan_clk, scan_period, 3.3, 1'b1)
+  // Clocks, with core_running low while the clk_core pad has no clock yet
+  `include "tb/fretsaw_bench.svh"
 
   // design ports
-  logic [31:0]  tdc_strobe = '0;
-  logic [31:0]  tdc_lead = '0;
-  logic [159:0] tdc_fine = '0;
   logic         ttc_accept = 1'b0;
   logic         ttc_bunch_reset = 1'b0;
   logic         ttc_event_reset = 1'b0;
   logic         ttc_bunch_strobe = 1'b0;
-  logic [31:0]  link_data;
-  logic         link_valid;
   logic         link_ready = 1'b1;
   logic         hresetn = 1'b0;
-  logic         hsel = 1'b0;
-  logic [11:0]  haddr = '0;
-  logic [1:0]   htrans = 2'b00;
-  logic         hwrite = 1'b0;
-  logic [2:0]   hsize = 3'd2;
-  logic [31:0]  hwdata = '0;
   logic         hready = 1'b1;
-  logic [31:0]  hrdata;
-  logic         hreadyout;
-  logic         hresp;
   wire          test_mode = 1'b0;
   wire          scan_en = 1'b0;
   wire  [15:0]  scan_in = 16'd0;
-  logic [15:0]  scan_out;
   logic         rst_hit_n = 1'b0;
   logic         rst_core_n = 1'b0;
 
   `include "tb/fretsaw_dut.svh"
 
-  // failures
+  // run selection and checks
   string test_name = "";
   int    seed = 1;
-  int    errors = 0;
-
-  task automatic fail(input string message);
-    errors++;
-    $display("BENCH FAIL: %s (at %0.1f ns)", message, $realtime);
-    if (errors >= 10) begin
-      $display("BENCH FAIL: %0d errors, stopping", errors);
-      $finish;
-    end
-  endtask
 
   task automatic expect_value(input string what, input logic [31:0] seen, input logic [31:0] want);
     if (seen !== want)
@@ -326,18 +268,10 @@ module fretsaw_cov_tb;
     end
   end
 
-  // link ready pattern: 0 always ready, 1 stalled, 2 random with ready_chance of 256
-  int link_mode = 0;
+  // link ready
   int ready_chance = 128;
 
-  always @(posedge clk_core) begin
-    #1;
-    case (link_mode)
-      0: link_ready = 1'b1;
-      1: link_ready = 1'b0;
-      default: link_ready = ($urandom() % 256) < ready_chance;
-    endcase
-  end
+  `include "tb/fretsaw_link_ready.svh"
 
   function automatic logic [31:0] event_word(input int index, input int word);
     return event_words[event_first[index] + word];
@@ -1510,10 +1444,7 @@ module fretsaw_cov_tb;
     endcase
     #1000;
     $display("run %s: %0d events on the link, %0d errors", test_name, event_first.size(), errors);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d errors", errors);
+    print_verdict();
     $finish;
   end
 

@@ -1,79 +1,28 @@
 // fretsaw-TRM test mode testbench
 `timescale 1ns/1ps
-`include "tb/fretsaw_clock.svh"
 
 module fretsaw_scan_tb;
 
-  localparam logic [11:0] CONTROL           = 12'h000;
-  localparam logic [11:0] CHANNEL_ENABLE    = 12'h004;
-  localparam logic [11:0] LATENCY           = 12'h008;
-  localparam logic [11:0] WINDOW_WIDTH      = 12'h010;
-  localparam logic [11:0] STATUS            = 12'h014;
-  localparam logic [11:0] TRIGGERS_ACCEPTED = 12'h028;
-  localparam logic [11:0] EVENTS_SENT       = 12'h03C;
+  `include "tb/fretsaw_registers.svh"
 
-  // clocks
-  real hit_period = 6.2375;
-  real core_period = 7.2727;
-  real hclk_period = 20.0;
-  real scan_period = 40.0;
-
-  logic clk_hit = 1'b0;
-  logic clk_core = 1'b0;
-  logic hclk = 1'b0;
-  logic scan_clk = 1'b0;
-  bit   hclk_running = 1'b1;
-
-  initial
-    void'($value$plusargs("period_ns=%f", hit_period));
-
-  // hclk stops in test mode, where scan_clk runs the register domain
-  `FRETSAW_CLOCK(clk_hit, hit_period, 1.3, 1'b1)
-  `FRETSAW_CLOCK(clk_core, core_period, 2.1, 1'b1)
-  `FRETSAW_CLOCK(hclk, hclk_period, 0.7, hclk_running)
-  `FRETSAW_CLOCK(scan_clk, scan_period, 3.3, 1'b1)
+  // Clocks, with hclk_running low in test mode, where scan_clk runs the register domain
+  `include "tb/fretsaw_bench.svh"
 
   // design ports
-  logic [31:0]  tdc_strobe = '0;
-  logic [31:0]  tdc_lead = '0;
-  logic [159:0] tdc_fine = '0;
   logic         ttc_accept = 1'b0;
   wire          ttc_bunch_reset = 1'b0;
   wire          ttc_event_reset = 1'b0;
   wire          ttc_bunch_strobe = 1'b0;
-  logic [31:0]  link_data;
-  logic         link_valid;
   logic         link_ready = 1'b1;
   logic         hresetn = 1'b0;
-  logic         hsel = 1'b0;
-  logic [11:0]  haddr = '0;
-  logic [1:0]   htrans = 2'b00;
-  logic         hwrite = 1'b0;
-  wire  [2:0]   hsize = 3'd2;
-  logic [31:0]  hwdata = '0;
   wire          hready = 1'b1;
-  logic [31:0]  hrdata;
-  logic         hreadyout;
-  logic         hresp;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
   logic [15:0]  scan_in = '0;
-  logic [15:0]  scan_out;
   logic         rst_hit_n = 1'b0;
   logic         rst_core_n = 1'b0;
 
   `include "tb/fretsaw_dut.svh"
-
-  int errors = 0;
-
-  task automatic fail(input string message);
-    errors++;
-    $display("BENCH FAIL: %s (at %0.1f ns)", message, $realtime);
-    if (errors >= 10) begin
-      $display("BENCH FAIL: %0d errors, stopping", errors);
-      $finish;
-    end
-  endtask
 
   // watchdog
   initial begin
@@ -296,10 +245,7 @@ module fretsaw_scan_tb;
     functional_event(2);
     check_register(EVENTS_SENT, 32'd1);
 
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d errors", errors);
+    print_verdict();
     $finish;
   end
 

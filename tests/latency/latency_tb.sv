@@ -10,34 +10,16 @@ module latency_tb;
   localparam real CORE_PERIOD = 7.2727;
   localparam int PHASE_BINS = 16;
 
-  logic clk_hit = 1'b0;
-  logic clk_core = 1'b0;
-  logic hclk = 1'b0;
-  logic scan_clk = 1'b0;
-
   `FRETSAW_CLOCK(clk_hit, HIT_PERIOD, 1.1, 1'b1)
   `FRETSAW_CLOCK(clk_core, CORE_PERIOD, 2.9, 1'b1)
   `FRETSAW_CLOCK(hclk, 20.0, 0.0, 1'b1)
   `FRETSAW_CLOCK(scan_clk, 40.0, 0.0, 1'b1)
 
-  logic [31:0]  tdc_strobe = '0;
-  logic [31:0]  tdc_lead = '0;
-  logic [159:0] tdc_fine = '0;
-  logic [31:0]  link_data;
-  logic         link_valid;
+  // resets and bus ready
   logic         hresetn = 1'b0;
   logic         rst_hit_n = 1'b0;
   logic         rst_core_n = 1'b0;
-  logic         hsel = 1'b0;
-  logic [11:0]  haddr = '0;
-  logic [1:0]   htrans = 2'b00;
-  logic         hwrite = 1'b0;
-  logic [31:0]  hwdata = '0;
-  logic [31:0]  hrdata;
-  logic         hreadyout;
-  logic         hresp;
-  logic [15:0]  scan_out;
-  wire          hready = hreadyout;
+  wire          hready;
 
   // inputs this bench holds
   wire          ttc_accept = 1'b0;
@@ -45,12 +27,13 @@ module latency_tb;
   wire          ttc_event_reset = 1'b0;
   wire          ttc_bunch_strobe = 1'b0;
   wire          link_ready = 1'b1;
-  wire  [2:0]   hsize = 3'd2;
   wire          test_mode = 1'b0;
   wire          scan_en = 1'b0;
   wire  [15:0]  scan_in = 16'd0;
 
   `include "tb/fretsaw_dut.svh"
+
+  assign hready = hreadyout;
 
   // SEC-DED code of a hit
   function automatic logic [31:0] coded(input logic [25:0] hit);

@@ -2,13 +2,8 @@
 `timescale 1ns/1fs
 module occ_sdf_tb;
 
-  localparam time PICOSECOND      = 1_000;
   // Delays are whole fs, so an edge lands exactly and a lost 1 ps delay shows
   localparam time MATCH           = 10;
-  localparam time NANOSECOND      = 1_000_000;
-  localparam time SCAN_PERIOD     = 40_000_000;
-  localparam time SCAN_HIGH       = 20_000_000;
-  localparam time SCAN_FIRST_RISE = 10_000_000;
   localparam time SETTLE_TIME     = 50_000_000;
   localparam time FUNC_TIME       = 400_000_000;
   localparam int  TEST_ENTRY_EDGE = 10;
@@ -16,14 +11,6 @@ module occ_sdf_tb;
 
   localparam int HIT  = 0;
   localparam int CORE = 1;
-
-  localparam int FUNC  = 0;
-  localparam int ENTRY = 1;
-  localparam int TEST  = 2;
-
-  localparam int NONE = 0;
-  localparam int FAST = 1;
-  localparam int SCAN = 2;
 
   logic clk_hit   = 1'b0;
   logic clk_core  = 1'b0;
@@ -44,6 +31,8 @@ module occ_sdf_tb;
   initial begin
     $sdf_annotate(`SDF_FILE, dut);
   end
+
+  `include "occ_items.svh"
 
   // run settings, per fast clock
   longint period[2];
@@ -91,22 +80,10 @@ module occ_sdf_tb;
   integer capture_total[MAX_PROBES];
 
   // checking state
-  integer state         = FUNC;
-  logic   sample        = 1'b0;
   logic   in_capture    = 1'b0;
   longint test_time     = 0;
   longint capture_open  = 0;
   longint capture_close = 0;
-  integer capture_index = 0;
-
-  // results
-  string  item_name;
-  string  item_message;
-  string  item_phases;
-  string  capture_phases;
-  integer item_errors = 0;
-  integer passed      = 0;
-  integer failed      = 0;
 
   // The simulator scales the interconnect delays by this module's time unit, so it
   // runs in ns with fs precision. Times are kept as whole fs.
@@ -117,18 +94,6 @@ module occ_sdf_tb;
   task automatic pause(input longint length);
     #(length / 1.0e6);
   endtask
-
-  function automatic longint difference(input longint a, input longint b);
-    difference = (a > b) ? a - b : b - a;
-  endfunction
-
-  function automatic real in_ns(input longint value);
-    in_ns = value / 1.0e6;
-  endfunction
-
-  function automatic longint negedge_time(input integer edge_index);
-    negedge_time = SCAN_FIRST_RISE + SCAN_HIGH + edge_index * SCAN_PERIOD;
-  endfunction
 
   function automatic real fast_phase(input integer domain, input longint instant);
     fast_phase = ((instant + period[domain] - offset[domain]) % period[domain]) / (1.0 * period[domain]);
@@ -142,33 +107,6 @@ module occ_sdf_tb;
       nearest_cycle = (instant - first + length / 2) / length;
     end
   endfunction
-
-  task automatic error(input string message);
-    if (item_errors == 0) begin
-      item_message = message;
-    end
-    if (item_errors < 4) begin
-      $display("ERROR %s at %0.6f ns: %s", item_name, in_ns(now()), message);
-    end
-    item_errors = item_errors + 1;
-  endtask
-
-  task automatic begin_item(input string name);
-    item_name    = name;
-    item_message = "";
-    item_phases  = "";
-    item_errors  = 0;
-  endtask
-
-  task automatic finish_item;
-    if (item_errors == 0) begin
-      passed = passed + 1;
-      $display("ITEM %s PASS %s", item_name, item_phases);
-    end else begin
-      failed = failed + 1;
-      $display("ITEM %s FAIL %s", item_name, item_message);
-    end
-  endtask
 
   // read the probe table written by the driver
   task automatic read_probes;
@@ -246,7 +184,8 @@ module occ_sdf_tb;
 
   // check the scan period that ends here and start the next one
   task automatic close_period;
-    logic   previous;
+    logic   opened;
+    logic   closed;
     integer index;
 
     if (state == TEST) begin
@@ -259,38 +198,29 @@ module occ_sdf_tb;
       end
     end
 
-    if (state == ENTRY) begin
-      state  = TEST;
-      sample = scan_en;
-    end else if (state == TEST) begin
-      previous = sample;
-      sample   = scan_en;
+    sample_scan_en(opened, closed);
 
-      // open a capture
-      if (previous && !sample) begin
-        finish_item();
-        capture_index = capture_index + 1;
-        begin_item($sformatf("capture_%0d", capture_index));
-        item_phases  = {capture_phases, sample_phases("fall")};
-        in_capture   = 1'b1;
-        capture_open = now();
-        capture_close = 0;
-        for (index = 0; index < `PROBES; index++) begin
-          capture_pulses[index] = 0;
-          after_capture[index]  = 1'b0;
-        end
+    // open a capture
+    if (opened) begin
+      item_phases   = {capture_phases, sample_phases("fall")};
+      in_capture    = 1'b1;
+      capture_open  = now();
+      capture_close = 0;
+      for (index = 0; index < `PROBES; index++) begin
+        capture_pulses[index] = 0;
+        after_capture[index]  = 1'b0;
       end
+    end
 
-      // close a capture
-      if (!previous && sample) begin
-        item_phases   = {item_phases, sample_phases("rise")};
-        capture_close = now();
-        in_capture    = 1'b0;
-        for (index = 0; index < `PROBES; index++) begin
-          if (capture_pulses[index] != 2) begin
-            error($sformatf("probe %0d has %0d fast pulses in capture, 2 expected", index,
-                            capture_pulses[index]));
-          end
+    // close a capture
+    if (closed) begin
+      item_phases   = {item_phases, sample_phases("rise")};
+      capture_close = now();
+      in_capture    = 1'b0;
+      for (index = 0; index < `PROBES; index++) begin
+        if (capture_pulses[index] != 2) begin
+          error($sformatf("probe %0d has %0d fast pulses in capture, 2 expected", index,
+                          capture_pulses[index]));
         end
       end
     end

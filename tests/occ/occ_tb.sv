@@ -2,21 +2,8 @@
 `timescale 1fs/1fs
 module occ_tb;
 
-  localparam time PICOSECOND      = 1_000;
-  localparam time NANOSECOND      = 1_000_000;
-  localparam time SCAN_PERIOD     = 40_000_000;
-  localparam time SCAN_HIGH       = 20_000_000;
-  localparam time SCAN_FIRST_RISE = 10_000_000;
   localparam time FUNC_TIME       = 600_000_000;
   localparam int  TEST_ENTRY_EDGE = 16;
-
-  localparam int FUNC  = 0;
-  localparam int ENTRY = 1;
-  localparam int TEST  = 2;
-
-  localparam int NONE = 0;
-  localparam int FAST = 1;
-  localparam int SCAN = 2;
 
   logic fast_clk  = 1'b0;
   logic scan_clk  = 1'b0;
@@ -31,6 +18,8 @@ module occ_tb;
     .scan_en   (scan_en),
     .clk_out   (clk_out)
   );
+
+  `include "occ_items.svh"
 
   // run settings
   integer fast_period_fs = 6_237_500;
@@ -61,33 +50,14 @@ module occ_tb;
   time    min_low;
 
   // checking state
-  integer state        = FUNC;
-  logic   sample       = 1'b0;
   integer scan_pulses  = 0;
   logic   in_capture   = 1'b0;
   integer fast_pulses  = 0;
   integer first_cycle  = 0;
-  integer capture_index = 0;
 
-  // results
-  string  item_name;
-  string  item_message;
-  string  item_phases;
-  string  capture_phases;
-  integer item_errors = 0;
-  integer passed      = 0;
-  integer failed      = 0;
-
-  function automatic time difference(input time a, input time b);
-    difference = (a > b) ? a - b : b - a;
-  endfunction
-
-  function automatic real in_ns(input time value);
-    in_ns = value / 1.0e6;
-  endfunction
-
-  function automatic time negedge_time(input integer edge_index);
-    negedge_time = SCAN_FIRST_RISE + SCAN_HIGH + edge_index * SCAN_PERIOD;
+  // The time unit is 1 fs.
+  function automatic longint now();
+    now = $time;
   endfunction
 
   function automatic real scan_phase(input time instant);
@@ -97,33 +67,6 @@ module occ_tb;
   function automatic real fast_phase(input time instant);
     fast_phase = ((instant + fast_period - fast_offset) % fast_period) / (1.0 * fast_period);
   endfunction
-
-  task automatic error(input string message);
-    if (item_errors == 0) begin
-      item_message = message;
-    end
-    if (item_errors < 4) begin
-      $display("ERROR %s at %0.6f ns: %s", item_name, in_ns($time), message);
-    end
-    item_errors = item_errors + 1;
-  endtask
-
-  task automatic begin_item(input string name);
-    item_name    = name;
-    item_message = "";
-    item_phases  = "";
-    item_errors  = 0;
-  endtask
-
-  task automatic finish_item;
-    if (item_errors == 0) begin
-      passed = passed + 1;
-      $display("ITEM %s PASS %s", item_name, item_phases);
-    end else begin
-      failed = failed + 1;
-      $display("ITEM %s FAIL %s", item_name, item_message);
-    end
-  endtask
 
   // fast clock
   task automatic run_fast_clock;
@@ -158,37 +101,29 @@ module occ_tb;
 
   // check the period that ends here and start the next one
   task automatic close_period;
-    logic previous;
+    logic opened;
+    logic closed;
 
     if (state == TEST && scan_pulses != (sample ? 1 : 0)) begin
       error($sformatf("%0d scan_clk pulses in a period with scan_en %0b", scan_pulses, sample));
     end
     scan_pulses = 0;
 
-    if (state == ENTRY) begin
-      state  = TEST;
-      sample = scan_en;
-    end else if (state == TEST) begin
-      previous = sample;
-      sample   = scan_en;
+    sample_scan_en(opened, closed);
 
-      // open a capture
-      if (previous && !sample) begin
-        finish_item();
-        capture_index = capture_index + 1;
-        begin_item($sformatf("capture_%0d", capture_index));
-        item_phases = capture_phases;
-        in_capture  = 1'b1;
-        fast_pulses = 0;
-      end
+    // open a capture
+    if (opened) begin
+      item_phases = capture_phases;
+      in_capture  = 1'b1;
+      fast_pulses = 0;
+    end
 
-      // close a capture
-      if (!previous && sample) begin
-        if (fast_pulses != 2) begin
-          error($sformatf("%0d fast pulses in capture, 2 expected", fast_pulses));
-        end
-        in_capture = 1'b0;
+    // close a capture
+    if (closed) begin
+      if (fast_pulses != 2) begin
+        error($sformatf("%0d fast pulses in capture, 2 expected", fast_pulses));
       end
+      in_capture = 1'b0;
     end
   endtask
 

@@ -16,7 +16,6 @@ import run_occ_sim as occ  # noqa: E402
 
 PORTS = ["clk_hit", "clk_core", "scan_clk", "test_mode", "scan_en"]
 DOMAINS = [("hit", "clk_hit", "u_occ_hit", 6_237_500), ("core", "clk_core", "u_occ_core", 7_272_700)]
-SRAM_MODELS = ["RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 FAULTS = ["third-pulse", "select-clock-inverted", "annotation-dropped"]
 
 # Fraction of the fast half period under which a high or low time fails. The sources run at 45% to
@@ -44,24 +43,12 @@ SPECIFY = re.compile(r"^\s*specify\s*$(.*?)^\s*endspecify", re.M | re.S)
 SPECIFY_PATH = re.compile(r"\(\s*(?:(?:posedge|negedge)\s+)?(\w+)\s*[*=]>\s*\(?\s*(\w+)")
 MODEL_PORT = re.compile(r"^\s*(input|output)\s+(?:\[\d+:\d+\]\s*)?(\w+)\s*;", re.M)
 
-KNOWN_NOTICES = [
-    re.compile(r"sorry: ifnone with an edge-sensitive path is not supported"),
-    re.compile(r"warning: Timing checks are not supported"),
-    re.compile(r"warning: Some modules have no timescale"),
-    re.compile(r"warning: Found both default and `timescale"),
-    re.compile(r"^\s*: (Module|Cell|The inherited|Use) "),
-]
-ITEM_LINE = re.compile(r"^ITEM (\S+) (PASS|FAIL)(.*)$")
-RESULT_LINE = re.compile(r"^RESULT passed=(\d+) failed=(\d+)$")
 MEASURE_LINE = re.compile(r"^MEASURE (\d+) (.*)$")
 MEASURE_FIELD = re.compile(r"(\w+)=([-0-9.]+)(?::([-0-9.]+))?")
 PHASE_FIELD = re.compile(r"(fall|rise)_(hit|core)_(sample|change)=([0-9.]+)")
 
 
-def fail_setup(message):
-    print(f"FAIL {message}", flush=True)
-    print("0 passed, 1 failed")
-    sys.exit(1)
+fail_setup = occ.fail_setup
 
 
 def balance(line):
@@ -554,22 +541,15 @@ def compile_bench(build, netlist_file, sdf_file, probe_count, with_sram):
     model_dir = occ.model_directory()
     models = [model_dir / name for name in occ.CELL_MODELS]
     if with_sram:
-        models += [model_dir.parents[1] / "sg13g2_sram/verilog" / name for name in SRAM_MODELS]
+        models += [model_dir.parents[1] / "sg13g2_sram/verilog" / name for name in occ.SRAM_MODELS]
     for path in models + [TEST_DIR / "occ_sdf_tb.sv"]:
         if not path.is_file():
             fail_setup(f"missing source {path}")
     image = build / "occ_sdf_tb.vvp"
-    command = ["iverilog", "-g2012", "-gspecify", "-ginterconnect", "-Ttyp", f"-DPROBES={probe_count}",
+    command = ["iverilog", "-g2012", "-gspecify", "-ginterconnect", "-Ttyp", f"-I{TEST_DIR}", f"-DPROBES={probe_count}",
                f'-DSDF_FILE="{sdf_file}"', "-s", "occ_sdf_tb", "-o", str(image),
                str(TEST_DIR / "occ_sdf_tb.sv"), str(netlist_file)] + [str(path) for path in models]
-    print("compiling: " + " ".join(command), flush=True)
-    result = subprocess.run(command, capture_output=True, text=True)
-    for line in (result.stdout + result.stderr).splitlines():
-        if not any(notice.search(line) for notice in KNOWN_NOTICES):
-            print(f"  {line}")
-    if result.returncode != 0 or not image.is_file():
-        fail_setup(f"iverilog failed with exit code {result.returncode}")
-    return image
+    return occ.run_compiler(command, image, occ.KNOWN_NOTICES)
 
 
 def run_once(image, probe_file, index, runs, captures, window):
@@ -598,8 +578,8 @@ def run_once(image, probe_file, index, runs, captures, window):
     measures = {}
     counts = None
     for line in result.stdout.splitlines():
-        item = ITEM_LINE.match(line)
-        totals = RESULT_LINE.match(line)
+        item = occ.ITEM_LINE.match(line)
+        totals = occ.RESULT_LINE.match(line)
         measure = MEASURE_LINE.match(line)
         if item:
             items.append(item.groups())
@@ -621,18 +601,8 @@ def run_once(image, probe_file, index, runs, captures, window):
     if result.returncode != 0:
         problems.append(f"vvp exit code {result.returncode}")
 
-    expected = ["func", "shift_entry"] + [f"capture_{number}" for number in range(1, captures + 1)]
-    if [item[0] for item in items] != expected:
-        problems.append(f"items {[item[0] for item in items]} differ from {expected}")
-    passed = sum(1 for item in items if item[1] == "PASS")
-    failed = sum(1 for item in items if item[1] == "FAIL")
-    if counts != (passed, failed):
-        problems.append(f"RESULT line {counts} differs from the items ({passed}, {failed})")
-    for name, verdict, detail in items:
-        if verdict == "FAIL":
-            print(f"  {name} FAIL{detail}")
-    phases = [PHASE_FIELD.findall(detail) for name, verdict, detail in items
-              if name.startswith("capture_") and verdict == "PASS"]
+    passed, failed, captured = occ.judge_items(items, counts, captures, problems)
+    phases = [PHASE_FIELD.findall(detail) for detail in captured]
     return label, passed, failed, phases, measures, problems, annotation
 
 
@@ -713,7 +683,7 @@ def main():
     model_dir = occ.model_directory()
     sram_dir = model_dir.parents[1] / "sg13g2_sram/verilog"
     outputs = occ.read_output_pins(model_dir)
-    specify, model_inputs = read_models([model_dir / "sg13g2_stdcell.v", sram_dir / SRAM_MODELS[0]])
+    specify, model_inputs = read_models([model_dir / "sg13g2_stdcell.v", sram_dir / occ.SRAM_MODELS[0]])
     netlist = Netlist(Path(arguments.netlist), outputs)
     header, interconnects, sdf_cells = read_sdf(Path(arguments.sdf))
     arrivals = read_arrivals(Path(arguments.arrivals), arguments.corner)
@@ -824,25 +794,14 @@ def main():
             merge(nominal, measures)
 
     # check the sweep itself
-    missing = phase_coverage(phases)
-    if len(phases) < MIN_CAPTURES:
-        missing.append(f"{len(phases)} passing captures, at least {MIN_CAPTURES} needed")
-    if missing:
-        print("sweep FAIL: " + ", ".join(missing))
-        total_failed += 1
-    else:
-        print(f"sweep PASS: {len(phases)} captures")
+    if occ.sweep_passes("", phases, phase_coverage(phases), MIN_CAPTURES):
         total_passed += 1
+    else:
+        total_failed += 1
 
     report(probes, nominal, measured, arguments.corner, build / "pulse_widths.txt")
     print(f"{total_passed} passed, {total_failed} failed in {time.time() - started:.0f} s")
-    if arguments.expect_fail:
-        if setup_problems == 0 and total_failed > 0:
-            print("broken input detected")
-            return 0
-        print("broken input NOT detected")
-        return 1
-    return 1 if total_failed else 0
+    return occ.exit_status(total_failed, setup_problems, arguments.expect_fail, "input")
 
 
 if __name__ == "__main__":

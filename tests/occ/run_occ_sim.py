@@ -14,6 +14,7 @@ REPO = TEST_DIR.parents[1]
 
 DUT_SOURCES = ["rtl/occ.sv", "rtl/clock_gate.sv", "rtl/clock_mux.sv", "rtl/sync_2ff_noreset.sv"]
 CELL_MODELS = ["sg13g2_udp.v", "sg13g2_stdcell.v"]
+SRAM_MODELS = ["RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # fast clock period in fs for each OCC
 CLOCKS = [("hit", 6_237_500), ("core", 7_272_700)]
@@ -38,7 +39,15 @@ PHASE_BINS = 8
 SCAN_PERIOD_NS = 40.0
 RUN_TIMEOUT_S = 300
 
+# Icarus notices on the kit's models that need no action
 KIT_NOTICE = re.compile(r"sorry: ifnone with an edge-sensitive path is not supported")
+KNOWN_NOTICES = [
+    KIT_NOTICE,
+    re.compile(r"warning: Timing checks are not supported"),
+    re.compile(r"warning: Some modules have no timescale"),
+    re.compile(r"warning: Found both default and `timescale"),
+    re.compile(r"^\s*: (Module|Cell|The inherited|Use) "),
+]
 ITEM_LINE = re.compile(r"ITEM (\S+) (PASS|FAIL)(.*)$")
 RESULT_LINE = re.compile(r"RESULT passed=(\d+) failed=(\d+)$")
 PHASE_FIELD = re.compile(r"(fall|rise)_(scan_ns|sample_fast)=([0-9.]+)")
@@ -246,17 +255,38 @@ def compile_bench(build, sources, image_name="occ_tb.vvp", defines=()):
         fail_setup("Icarus Verilog (iverilog, vvp) is not installed")
 
     image = build / image_name
-    command = ["iverilog", "-g2012", "-gno-specify"] + [f"-D{define}" for define in defines]
+    command = ["iverilog", "-g2012", "-gno-specify", f"-I{TEST_DIR}"] + [f"-D{define}" for define in defines]
     command += ["-s", "occ_tb", "-o", str(image), str(TEST_DIR / "occ_tb.sv")]
     command += [str(path) for path in sources + models]
-    print("compiling: " + " ".join(command))
+    return run_compiler(command, image, [KIT_NOTICE])
+
+
+def run_compiler(command, image, notices):
+    print("compiling: " + " ".join(command), flush=True)
     result = subprocess.run(command, capture_output=True, text=True)
     for line in (result.stdout + result.stderr).splitlines():
-        if not KIT_NOTICE.search(line):
+        if not any(notice.search(line) for notice in notices):
             print(f"  {line}")
     if result.returncode != 0 or not image.is_file():
         fail_setup(f"iverilog failed with exit code {result.returncode}")
     return image
+
+
+def judge_items(items, counts, captures, problems, label=""):
+    # Every item reports once and in order, and the RESULT line agrees with them
+    expected = ["func", "shift_entry"] + [f"capture_{number}" for number in range(1, captures + 1)]
+    if [item[0] for item in items] != expected:
+        problems.append(f"items {[item[0] for item in items]} differ from {expected}")
+    passed = sum(1 for item in items if item[1] == "PASS")
+    failed = sum(1 for item in items if item[1] == "FAIL")
+    if counts != (passed, failed):
+        problems.append(f"RESULT line {counts} differs from the items ({passed}, {failed})")
+    for item_name, verdict, detail in items:
+        if verdict == "FAIL":
+            print(f"  {label}{item_name} FAIL{detail}")
+    captured = [detail for item_name, verdict, detail in items
+                if item_name.startswith("capture_") and verdict == "PASS"]
+    return passed, failed, captured
 
 
 def run_once(image, name, period, index, runs, captures):
@@ -298,20 +328,8 @@ def run_once(image, name, period, index, runs, captures):
     if run_lines != 1:
         problems.append(f"{run_lines} RUN lines, 1 expected")
 
-    # check that every expected item reported once
-    expected = ["func", "shift_entry"] + [f"capture_{number}" for number in range(1, captures + 1)]
-    if [item[0] for item in items] != expected:
-        problems.append(f"items {[item[0] for item in items]} differ from {expected}")
-    passed = sum(1 for item in items if item[1] == "PASS")
-    failed = sum(1 for item in items if item[1] == "FAIL")
-    if result_counts != (passed, failed):
-        problems.append(f"RESULT line {result_counts} differs from the items ({passed}, {failed})")
-
-    for item_name, verdict, detail in items:
-        if verdict == "FAIL":
-            print(f"  {name} {item_name} FAIL{detail}")
-    phases = [PHASE_FIELD.findall(detail) for item_name, verdict, detail in items
-              if item_name.startswith("capture_") and verdict == "PASS"]
+    passed, failed, captured = judge_items(items, result_counts, captures, problems, f"{name} ")
+    phases = [PHASE_FIELD.findall(detail) for detail in captured]
     return label, passed, failed + len(problems), phases, problems
 
 
@@ -330,6 +348,27 @@ def phase_coverage(name, phases):
             if hit < PHASE_BINS:
                 missing.append(f"{edge} {kind}")
     return missing
+
+
+def sweep_passes(label, phases, missing, minimum):
+    if len(phases) < minimum:
+        missing.append(f"{len(phases)} passing captures, at least {minimum} needed")
+    if missing:
+        print(f"{label}sweep FAIL: " + ", ".join(missing))
+        return False
+    print(f"{label}sweep PASS: {len(phases)} captures")
+    return True
+
+
+def exit_status(failed, setup_problems, expect_fail, broken):
+    # A broken copy counts as detected only when its checks fail with no setup problem
+    if expect_fail:
+        if setup_problems == 0 and failed > 0:
+            print(f"broken {broken} detected")
+            return 0
+        print(f"broken {broken} NOT detected")
+        return 1
+    return 1 if failed else 0
 
 
 def main():
@@ -382,24 +421,13 @@ def main():
             phases += run_phases
 
         # check the sweep itself
-        missing = phase_coverage(name, phases)
-        if len(phases) < MIN_CAPTURES:
-            missing.append(f"{len(phases)} passing captures, at least {MIN_CAPTURES} needed")
-        if missing:
-            print(f"{name} sweep FAIL: " + ", ".join(missing))
-            total_failed += 1
-        else:
-            print(f"{name} sweep PASS: {len(phases)} captures")
+        if sweep_passes(f"{name} ", phases, phase_coverage(name, phases), MIN_CAPTURES):
             total_passed += 1
+        else:
+            total_failed += 1
 
     print(f"{total_passed} passed, {total_failed} failed")
-    if arguments.expect_fail:
-        if setup_problems == 0 and total_failed > 0:
-            print("broken OCC detected")
-            return 0
-        print("broken OCC NOT detected")
-        return 1
-    return 1 if total_failed else 0
+    return exit_status(total_failed, setup_problems, arguments.expect_fail, "OCC")
 
 
 if __name__ == "__main__":

@@ -10,10 +10,10 @@ import sys
 from pathlib import Path
 
 TEST_DIR = Path(__file__).resolve().parent
+sys.path.insert(0, str(TEST_DIR.parent / "occ"))
+from run_occ_sim import CELL_MODELS, KNOWN_NOTICES, SRAM_MODELS  # noqa: E402
 
 CHAINS = 16
-CELL_MODELS = ["sg13g2_udp.v", "sg13g2_stdcell.v"]
-SRAM_MODELS = ["RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 CLOCK_TO_Q_NS = 0.1
 RUN_TIMEOUT_S = 3600
 
@@ -22,13 +22,6 @@ UNSCANNED_LINE = re.compile(r"^unscanned (\d+)$")
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
-KNOWN_NOTICES = [
-    re.compile(r"sorry: ifnone with an edge-sensitive path is not supported"),
-    re.compile(r"warning: Timing checks are not supported"),
-    re.compile(r"warning: Some modules have no timescale"),
-    re.compile(r"warning: Found both default and `timescale"),
-    re.compile(r"^\s*: (Module|Cell|The inherited|Use) "),
-]
 TB_LINE = re.compile(r"^SCAN (func|shift|chain|RESULT)")
 RESULT_LINE = re.compile(r"^SCAN RESULT passed=(\d+) failed=(\d+)$")
 CHAIN_LINE = re.compile(r"^SCAN chain (\d+) length (\d+) checked (\d+) mismatches (\d+) (PASS|FAIL)$")

@@ -14,46 +14,28 @@ module xprop_tb;
   integer core_reset_cycles = 16;
   integer hclk_reset_cycles = 2;
 
-  logic clk_hit = 1'b0;
-  logic clk_core = 1'b0;
-  logic hclk = 1'b0;
-  logic scan_clk = 1'b0;
-
   `FRETSAW_CLOCK(clk_hit, HIT_PERIOD, 1.1, 1'b1)
   `FRETSAW_CLOCK(clk_core, CORE_PERIOD, 2.9, 1'b1)
   `FRETSAW_CLOCK(hclk, HCLK_PERIOD, 0.7, 1'b1)
   `FRETSAW_CLOCK(scan_clk, SCAN_PERIOD, 3.3, 1'b1)
 
   // Every input is driven from time 0. The reset pins fall at 1 ns, so their assertion is an edge.
-  logic [31:0]  tdc_strobe = '0;
-  logic [31:0]  tdc_lead = '0;
-  logic [159:0] tdc_fine = '0;
   logic         ttc_accept = 1'b0;
   logic         ttc_bunch_reset = 1'b0;
   logic         ttc_event_reset = 1'b0;
   logic         ttc_bunch_strobe = 1'b0;
-  logic [31:0]  link_data;
-  logic         link_valid;
   logic         link_ready = 1'b0;
   logic         hresetn = 1'b1;
-  logic         hsel = 1'b0;
-  logic [11:0]  haddr = '0;
-  logic [1:0]   htrans = 2'b00;
-  logic         hwrite = 1'b0;
-  logic [2:0]   hsize = 3'd2;
-  logic [31:0]  hwdata = '0;
-  logic [31:0]  hrdata;
-  logic         hreadyout;
-  wire          hready = hreadyout;
-  logic         hresp;
+  wire          hready;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
   logic [15:0]  scan_in = '0;
-  logic [15:0]  scan_out;
   logic         rst_hit_n = 1'b1;
   logic         rst_core_n = 1'b1;
 
   `include "tb/fretsaw_dut.svh"
+
+  assign hready = hreadyout;
 
   integer errors = 0;
   integer checks = 0;
