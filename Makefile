@@ -23,7 +23,7 @@ signoff: $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS) || status=1; \
 	for check in clock-check clock-check-fault scan-sim scan-sim-fault occ-sim occ-sim-fault occ-sim-netlist \
 			occ-sim-netlist-fault occ-sim-sdf occ-sim-sdf-fault crossings-table crossings-table-fault fifo-race \
-			fifo-race-fault xprop latency latency-netlist views views-fault; do \
+			fifo-race-fault xprop latency latency-netlist views views-fault pin-table-fault; do \
 		$(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status

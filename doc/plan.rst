@@ -233,19 +233,9 @@ Because the select of each OCC multiplexer is a register, the ``shift`` and
 ``capture`` SDCs hold it by case analysis on the multiplexer's select pin, at
 the value that the register keeps for the whole mode.
 
-Each OCC's gate and multiplexer are placed side by side and fixed, the
-``clk_hit`` one at the notch's inner corner and the ``clk_core`` one beside the
-hit band at the centroid's height. The trees behind them are built with a
-leaf of their own for each SRAM, and the delay that the tree builder adds to
-balance the OCC's own registers with the rest is removed, since those
-registers run on the undivided clock and exchange no data with the
-registers behind the OCC. Leaves more than the skew target before a clock's
-latest sink get a trim buffer, after the tree and again in the ECO on the
-extracted wires. Insertion and skew are measured from the clock port through
-the OCC to every register and SRAM clock pin behind it (``make
-clock-check``). Through ``shift`` and ``capture`` the resets stay released
-and, in ``capture``, ``scan_in`` is held low, since a chain's first register
-samples it only while ``scan_en`` is high.
+Through ``shift`` and ``capture`` the resets stay released and, in
+``capture``, ``scan_in`` is held low, since a chain's first register samples
+it only while ``scan_en`` is high.
 
 In ``shift`` every register runs on ``scan_clk`` through the three
 multiplexers, and the registers on port paths must lie near their mean
@@ -280,31 +270,162 @@ high.
 Floorplan
 ---------
 
-The outline is an L whose bounding box is 1.4 wide to 1 high, with the
-lower-left quarter notched for the TDC macro. Utilization is the
-standard-cell area without fill plus the SRAM area, over the L's core area,
-and the target is 52%.
+The block is an L whose bounding box is 1.4 wide to 1 high, with the
+lower-left quarter notched for the TDC macro. The core lies 10 um inside the
+die. Utilization is the standard-cell area without fill plus the SRAM area,
+over the L's core area, and the target is 52% in the routed block. The die's
+bounding box must stay within 5,700,000 um2. You can check the outline, the
+SRAM places and the keep-outs of a placed database with ``make
+check-floorplan``, and ``make clock-check`` prints the insertion, the skew
+and the utilization of a routed one. The figures in this section are at the
+slow corner, and the measured ones come from run R5 after its first ECO round
+unless another run is named.
 
-The nine SRAMs of 702.83 x 136.97 um take 0.866 mm2. The synthesis of the
-timing-closed RTL gives 0.898 mm2 of standard cells without the mapper's
-buffers and 10,073 flip-flops. After scan, placement, the clock trees and
-their repair, run F3 measured 1.26 mm2 of cells. With 2% more for routing
-repair and antenna diodes, cells and SRAMs take 2.15 mm2, and at 52% the
-L's core must hold 4.14 mm2. The core lies 10 um inside the die, so a 1.4:1
-box of height H with a quarter notch has a core L of 1.05 H\ :sup:`2` -
-48 H + 400 um2. This gives a die of 2,814 x 2,010 um with a notch of
-1,407 x 1,005 um and a core L of 4.14 mm2. Utilization is about 49% at
-placement and 51% after the trees. The first L (2,760 x 1,972 um,
-3.98 mm2) was sized for 15% of growth from synthesis and reached 54% after
-the tree. The measured figures of each run are kept in ``runs/``.
+Outline
+~~~~~~~
 
-The top arm's 985 um of core height is divided from the notch up: the hit
-band (300 um), the row 2 matcher boxes (171 um) and the row 2 SRAMs' halo,
-row 2 (137 um), the channel (220 um) and row 1 (137 um). Each SRAM faces its
-pins to its own bank's matcher box, so no bank's SRAM nets cross another
-SRAM. In the right arm each SRAM has a 220 um box above it. The AHB data
-pins lie lowest on the right edge, below the test and TTC pins, to keep the
-AHB registers clear of bank 4's box.
+Standard cells grow a great deal after synthesis. In run R5 they took
+893,485 um2 at synthesis and 1,299,172 um2 once scan, the clock trees and
+their repair were in, 1.45 times as much, so the outline is sized on a layout
+after the trees. For a box of height H, the core L holds (1.4 H - 20)(H -
+20) - 0.7 H x 0.5 H = 1.05 H\ :sup:`2` - 48 H + 400 um2.
+
+============================================================= ==========
+Sizing step                                                   mm2
+============================================================= ==========
+Nine SRAMs of 702.83 x 136.97 um                              0.866
+Standard cells after the trees and their repair (run F3)      1.260
+2% more for routing repair and antenna diodes                 0.025
+Cells and SRAMs                                               2.152
+Core L at 52%                                                 4.138
+============================================================= ==========
+
+The core L reaches 4.138 mm2 at H = 2,008 um. Rounded up, the die is
+2,814 x 2,010 um with a notch of 1,407 x 1,005 um, and its core L is
+4,146,025 um2, or 4,139,387 um2 as the rows are laid, since the floorplan
+moves the core's lower-left corner to (10.08, 11.34) um. The bounding box is
+5,656,140 um2, 43,860 um2 under the goal. The largest 1.4:1 box within the
+goal is 2,824 x 2,017 um, whose core L holds 4.175 mm2.
+
+=================== ============== ===========
+Run R5 stage        Cell area      Utilization
+                    (um2)
+=================== ============== ===========
+Synthesis           893,485        42.5%
+Placement           1,197,362      49.9%
+Trees, repaired     1,299,172      52.3%
+Global route        1,301,955      52.4%
+Routed              1,315,825      52.7%
+First ECO round     1,338,450      53.3%
+=================== ============== ===========
+
+R5's cells after the trees are 3.1% over run F3's 1.26 mm2, and they grew
+another 3.0% by the first ECO round against the 2% allowed, so R5 ends 1.3
+points over the target. At 52% the present L takes 1,286,081 um2 of cells,
+52,368 um2 (3.9%) fewer than R5's. A larger L cannot make up the difference
+within the goal: at R5's 2.205 mm2 of cells and SRAMs, 52% needs a core L of
+4.240 mm2 and a box of 2,846 x 2,033 um (5.79 mm2), and the largest L within
+the goal holds R5 at 52.8%. Run R3's sign-off measured the die at
+5,656,140 um2 and its final layout at 52.5%.
+
+Hit band
+~~~~~~~~
+
+Each channel's 7 TDC pins go straight into its encoder's input registers,
+which are timed from ``clk_hit`` at the pin, and each bank's four encoders
+feed its arbiter and staging FIFO. The encoders, the bank coarse counters,
+the staging FIFOs and the ``clk_hit`` OCC are therefore fenced in a band
+along both notch edges, beside their pins.
+
+The notch carries 225 pins, 112 TDC pins on each edge (16 channels of 7)
+and ``clk_hit`` at the inner corner. Inside the 10 um margins the top edge
+has 1,387 um, which gives a pitch of 12.38 um and 347 um per bank, and the
+right edge has 985 um, a pitch of 8.79 um and 246 um per bank.
+
+A band of width w covers w (2,412 + w) um2, made of the top edge's 1,407 + w
+by w and the right edge's 1,005 by w. The fenced units took 357,148 um2 at
+synthesis, and 1.42 times that once the scan flops, the TDC inputs' hold
+delay cells and the ``clk_hit`` tree were in. A 150 um band (384,300 um2)
+would be 93% full at synthesis. At 300 um the band covers 813,600 um2
+(813,174 um2 as the rows are laid) and stays under the placer's density
+target of 0.60 at placement. Only a band of 310 um would stay under it after
+the trees as well. The staging depth sets the band's size most (Sizing). At
+4 entries a bank takes a burst of 4 hits in any 10 ``clk_hit`` cycles,
+64 million hits per second, without a drop at the FIFO (*fretsaw-TRM
+interface specification*, section Staging and ring buffers).
+
+=================== ======== ============ ===========
+Run R5 stage        Cells    Area (um2)   Band filled
+=================== ======== ============ ===========
+Synthesis           22,809   357,148      43.9%
+Placement           28,006   457,835      56.3%
+Trees, repaired     30,555   505,577      62.2%
+First ECO round     30,216   500,918      61.6%
+=================== ======== ============ ===========
+
+The first row is the floorplan stage's own count. The others count the
+fence's cells without fill in R5's ``3_place``, ``4_cts`` and ``6_2_eco``
+databases.
+
+SRAMs
+~~~~~
+
+Four channels share a bank, so the 32 channels take eight banks. A bank
+keeps 64 hits for each of its channels, 256 words of 26 hit bits and 6
+check bits, in one two-port 256x32 SRAM. Port A takes the staging FIFO's
+writes while port B serves the matcher's reads in the same cycle. The
+derandomizer collects up to two events at once and keeps 96 words free for
+each (32 channels of 3 hits), 192 of its 256 words. That makes nine SRAMs of
+702.83 x 136.97 um, 866,400 um2 in all.
+
+A hit stays in its ring buffer for at least the trigger latency. At the
+longest latency that the 11-bit ``LATENCY`` allows, 2,047 bunches or
+51.1 us, 64 words hold every hit of a channel whose hits average under
+64 / 51.1 us = 1.25 MHz.
+
+Three columns of 702.83 um take 2,108.5 um of the core's 2,793.6 um width,
+which leaves 342.6 um for each of the two gaps between them. The top arm
+holds two rows of three (banks 0 to 4 and the derandomizer), and the right
+arm holds banks 7, 6 and 5 in the third column, flush with the right edge
+from the bottom edge up. The top arm's height is divided as follows:
+
+============================================== =========
+Top arm, from the notch up                     um
+============================================== =========
+Hit band                                       300.0
+Row 2 matcher box                              170.68
+Row 2 halo                                     20.0
+Row 2                                          136.97
+Channel (halo, row 1 matcher box, halo)        220.0
+Row 1, flush with the top edge                 136.97
+Total, notch edge to core top                  984.62
+============================================== =========
+
+In the right arm each SRAM has 220 um above it, a 180 um matcher box between
+two halos, so the column rises 3 x 356.97 = 1,070.9 um from the core's
+bottom edge to 1,082 um. The right-edge pins fill the 383 um above it, up to
+40 um below bank 4.
+
+Every SRAM's pins lie along one long edge, at the bottom in R0. The top
+arm's SRAMs stay in R0, so row 1 faces down into the channel and row 2 faces
+down into its box above the hit band. The right arm's SRAMs are mirrored
+(MX) and face up into the box above each. Each SRAM thus faces its own
+bank's matcher box, and no bank's SRAM nets cross another SRAM. SRAMs keep
+R0 and MX only. ``banks.tcl`` spreads each bank's matcher and ring-buffer
+cells evenly over its box, and each read-data pin gets a ``sg13g2_buf_4``
+3 um outside the halo.
+
+The banks' own cells took 36,916 to 37,311 um2 at synthesis, 29.3 to 31.1%
+of boxes of 119,959 um2 in row 2 and 126,509 um2 elsewhere. After R5's first
+ECO round they take 39,302 to 40,779 um2, and with other logic placed there
+the boxes are 38.5 to 53.5% full, except bank 4's at 70.5%, which lies
+beside the right-edge pins and the centre. R5's worst setup path after that
+round lies in bank 4 (``write_pointer[11]`` to its SRAM's ``B_ADDR[1]``,
+-0.228 ns), and so do the largest slews in that stage's electrical report
+(1.38 ns against the repair's 0.8 ns bound). R5 routed with no violation and
+no read-data pin over its 64 fF limit (before its ECO). The read-data
+buffers add to the read path, and two reads of bank 2 missed by 0.070 and
+0.032 ns after the first ECO round.
 
 .. list-table::
    :header-rows: 1
@@ -312,36 +433,145 @@ AHB registers clear of bank 4's box.
 
    * - Region
      - Contents
-   * - Hit band, about 300 um wide along both notch edges
-     - The 224 TDC pins, 32 encoders, 8 bank coarse counters and the staging
-       FIFOs, the ``clk_hit`` OCC and root at the inner corner. Channels 0 to
-       15 run along the notch's top edge from its left end to the corner,
-       channels 16 to 31 along its right edge from the corner down, 7 pins
-       each, in bank order.
+   * - Hit band, 300 um wide along both notch edges
+     - The 224 TDC pins and ``clk_hit``, 32 encoders, 8 bank coarse counters
+       and the staging FIFOs, the ``clk_hit`` OCC at the inner corner.
+       Channels 0 to 15 run along the notch's top edge from its left end to
+       the corner, channels 16 to 31 along its right edge from the corner
+       down, 7 pins each, in bank order.
    * - Top arm, three SRAM columns
-     - Row 1 flush with the top edge and row 2 below it, both with pins
-       facing down (R0). The 220 um channel between the rows holds row 1's
-       matchers and read registers, and the box between row 2 and the hit
-       band holds row 2's. Columns 1 and 2 hold
-       banks 0 to 3. Column 3 holds bank 4 (row 2) and the derandomizer
+     - Row 1 flush with the top edge and row 2 across the channel, both R0.
+       The channel holds row 1's matchers, and the box between row 2 and
+       the hit band holds row 2's. Columns 1 and 2 hold banks 0 to 3 (0 and
+       2 in row 2). Column 3 holds bank 4 (row 2) and the derandomizer
        (row 1).
    * - Right arm
-     - Banks 7, 6 and 5 in a column flush with the right edge, from the
-       bottom edge up, each with pins facing up (MX) into a 220 um box that
-       holds its matcher.
+     - Banks 7, 6 and 5 flush with the right edge, from the bottom edge up,
+       each MX with its matcher box above it.
    * - Centre, above the right arm
      - Trigger queue, registers, reset synchronizers, derandomizer arbiter,
-       ``clk_core`` OCC and root near the L's centroid.
-   * - Top-right corner
-     - Formatter and link pins, beside the derandomizer.
-   * - Right edge
-     - TTC, AHB, test and reset pins. The TTC input registers sit beside
-       their pins on a branch of the ``clk_hit`` tree.
+       and the ``clk_core`` OCC just right of the hit band.
+   * - Top edge, between columns 2 and 3
+     - ``clk_core`` 30% along the gap, and the link pins at the gap's right
+       end, beside the derandomizer.
+   * - Right edge, between bank 5's box and bank 4
+     - TTC, test, reset and AHB pins, the AHB data pins lowest to keep the
+       AHB registers clear of bank 4's box. The TTC input registers sit
+       beside their pins on a branch of the ``clk_hit`` tree.
 
-SRAMs keep orientations R0 and MX only. Their supply pins run on Metal4 and
-are crossed by Metal5 straps. The grid uses Metal5 and TopMetal1, signals use
-Metal1 to TopMetal1, and TopMetal2 is left to the chip. Static IR drop is at
-most 3% on each rail.
+Power grid
+~~~~~~~~~~
+
+Static IR drop must stay within 3% on each rail. Sign-off measures it at
+the bench workload's power at the typical corner's 1.2 V, so the limit is
+36 mV. The chip feeds the block from above at its TopMetal1 pins and keeps
+TopMetal2, so the grid ends at TopMetal1. Signals route on Metal2 to
+TopMetal1, and clocks on Metal3 to TopMetal1.
+
+=========== ================================== ======== ====================
+Layer       Shapes                             Width    Pitch of each net
+=========== ================================== ======== ====================
+Metal1      rails on every row                 0.44 um  row
+TopMetal1   vertical straps and block pins     10 um    60 um, VDD and VSS
+                                                        30 um apart
+Metal5      horizontal straps over each SRAM   4 um     20 um
+=========== ================================== ======== ====================
+
+The rails join the TopMetal1 straps through via stacks where they cross,
+and the Metal5 straps join the SRAMs' Metal4 supply pins below and the
+TopMetal1 straps above. The TopMetal1 straps take 2 x 10 / 60 = 33% of that
+layer.
+
+A Metal1 rail has 0.135 ohm per square, 0.31 ohm/um at 0.44 um. Every rail
+meets a strap of its net every 60 um, so no cell is more than 30 um of rail
+from a via stack. In run R3 the grid lost 49 via stacks on two VSS rails
+under the SRAM columns, and the cells there returned their current along up
+to 740 um of rail, which read 19.1 mV (1.60%). Under the same load per um, a
+rail fed at one end drops with L\ :sup:`2` / 2 and a span fed at both ends
+with S\ :sup:`2` / 8, so a 60 um span drops (60\ :sup:`2` / 8) /
+(740\ :sup:`2` / 2) = 1/608 of that, about 0.03 mV. The SRAM grid's halo is
+19 um, 1 um inside the rows' 20 um cut, because at the full halo pdngen
+dropped those stacks without a warning. The floorplan stage stops on any
+stack that pdngen leaves out.
+
+================================== ============ ============
+Run                                VSS          VDD
+================================== ============ ============
+R3 sign-off, 49 stacks missing     1.60%        0.07%
+R3 with the 49 stacks added        0.04%        0.07%
+R5                                 \-           \-
+================================== ============ ============
+
+The second row is OpenROAD's own analysis of a copy of R3 (0.45 and
+0.83 mV). R5's floorplan left out no stack, and no IR drop has been measured
+on it.
+
+Clock trees
+~~~~~~~~~~~
+
+Each tree must reach every register and SRAM clock pin behind its OCC within
+the insertion and skew limits given under Clocks. The ``clk_hit`` pin and OCC
+sit at the notch's inner corner, where the
+band's two arms meet. From there the tree reaches 1,407 um along the top
+edge, 1,005 um down the right edge, and the TTC input registers at the
+right-edge pins, about 1,400 um to the right. The ``clk_core`` sinks cover
+the whole L, so its OCC belongs at the L's centroid, (7/12 x 2,814,
+7/12 x 2,010) = (1,641.5, 1,172.5) um. That point lies inside the hit band,
+so the OCC is placed 15 um right of the band, at (1,732, 1,172) um. The
+``clk_core`` pin is on the top edge, 30% along the gap between columns 2 and
+3 and 838 um above the OCC, and a ``sg13g2_buf_16`` at the pin drives that
+wire.
+
+Each OCC's gate and multiplexer are placed side by side and fixed. The trees
+are built with sinks clustered 8 to a leaf within 60 um, a leaf of their own
+for each SRAM and tree buffers 400 um apart. The delay that the tree builder
+adds to balance the OCC's own registers with the rest is removed, since
+those registers run on the undivided clock and exchange no data with the
+registers behind the OCC. Leaves more than 0.4 ns before a clock's latest
+sink get a ``sg13g2_buf_2`` (up to 3 rounds) after the tree, and the ECO
+trims again on the extracted wires with a 0.42 ns target. Both targets lie
+under the 0.5 ns limit, because routing the block again moved ``clk_core``'s
+skew by up to 0.17 ns (run F6).
+
+The latest pin of each clock splits its insertion as follows:
+
+====================================== ============ ============
+Latest path, R5 first ECO round (ns)   ``clk_hit``  ``clk_core``
+====================================== ============ ============
+Pin to the OCC, root buffers           0.304        0.429
+OCC gate and multiplexer               0.471        0.599
+Trunk and branches                     1.338        1.575
+Trim buffers of the ECO                \-           0.730
+Leaf                                   0.151        0.163
+Latest pin                             2.264        3.496
+Limit                                  2.7          3.5
+Earliest pin                           1.907        2.702
+Skew (limit 0.5)                       0.357        0.795
+====================================== ============ ============
+
+Without trims, the ``clk_core`` path takes 0.429 + 0.599 + 1.575 + 0.163 =
+2.766 ns, which leaves 0.734 ns of its 3.5 ns for trimming. The ECO put two
+trim buffers ahead of this leaf (``g_bank[4].u_match_bank``), 0.730 ns
+together, which made it the latest pin with 4 ps to spare. One
+``sg13g2_buf_2`` takes 0.29 to 0.39 ns here, close to the target itself, so
+a leaf trimmed in two rounds can overshoot. The earliest ``clk_core`` pin is
+the derandomizer SRAM's ``A_CLK``. ``clk_hit`` ends 0.436 ns under its limit
+at a TTC input register. These figures come from ``make clock-check``'s
+script on R5's ``6_2_eco`` database with the extraction that the next round
+made of it (``6_3_eco_shift_slow.spef``).
+
+=================================== ================= =================
+Run, stage                          ``clk_hit``       ``clk_core``
+                                    insertion / skew  insertion / skew
+                                    (ns)              (ns)
+=================================== ================= =================
+R3 final                            2.354 / 0.411     3.500 / 0.462
+R5 tree stage, estimated wires      \-                3.446 / 0.392
+R5 routed, before its ECO           2.218 / 0.298     3.275 / 0.727
+R5 first ECO round                  2.264 / 0.357     3.496 / 0.795
+=================================== ================= =================
+
+R5's ``clk_core`` skew misses the 0.5 ns limit after its first ECO round.
 
 Sizing
 ------

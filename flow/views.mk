@@ -76,3 +76,43 @@ views-fault: $(VIEWS)/$(DESIGN)_func_slow.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEW
 	$(call view_fault,other_mode,shift,FAIL scan_clk: not a clock pin)
 	$(call view_fault,arcless,func,FAIL hclk: no check or clock-to-output arc)
 	@echo "views-fault: 5 bad models rejected"
+
+# Pin table of the abstract, committed as doc/pins.rst
+PIN_LEF ?= $(VIEWS)/$(DESIGN).lef
+PIN_TABLE ?= doc/pins.rst
+PIN_FAULTS := $(RESULTS)/pin_table_fault
+
+.PHONY: pin-table pin-table-fault
+
+pin-table: $(PIN_LEF) scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py $(PIN_LEF) $(PIN_TABLE)
+
+# Run the table on one broken copy of the abstract, which must fail for the given reason and write nothing
+define pin_fault
+	! $(PYTHON) scripts/pin_table.py $(PIN_FAULTS)/$(1).lef $(PIN_FAULTS)/$(1).rst 2>&1 | tee $(PIN_FAULTS)/$(1).log
+	grep -q '$(2)' $(PIN_FAULTS)/$(1).log
+	test ! -e $(PIN_FAULTS)/$(1).rst
+	@echo "pin-table-fault: $(1) abstract rejected"
+endef
+
+# Show the table failing on a missing port, a pin without geometry, two notch pins swapped, a pin off the
+# outline, a pin that is no port and an abstract without the notch
+pin-table-fault: $(PIN_LEF) scripts/pin_table.py
+	rm -rf $(PIN_FAULTS)
+	mkdir -p $(PIN_FAULTS)
+	sed '/^  PIN link_ready$$/,/^  END link_ready$$/d' $< > $(PIN_FAULTS)/missing.lef
+	sed '/^  PIN hclk$$/,/^  END hclk$$/{/^    PORT$$/,/^    END$$/d}' $< > $(PIN_FAULTS)/shapeless.lef
+	sed -e 's/ tdc_strobe\[20\]$$/ swapped/' -e 's/ tdc_lead\[20\]$$/ tdc_strobe[20]/' -e 's/ swapped$$/ tdc_lead[20]/' \
+		$< > $(PIN_FAULTS)/swapped.lef
+	awk '/^  PIN scan_en$$/,/^  END scan_en$$/ {if ($$1 == "RECT") {$$2 -= 100; $$4 -= 100}} {print}' \
+		$< > $(PIN_FAULTS)/inside.lef
+	awk '/^  PIN hsel$$/,/^  END hsel$$/ {copy = copy $$0 "\n"} {print} \
+		/^  END hsel$$/ {gsub(/hsel/, "hsel_spare", copy); printf "%s", copy}' $< > $(PIN_FAULTS)/extra.lef
+	sed '/^  OBS$$/,/^  END$$/d' $< > $(PIN_FAULTS)/notchless.lef
+	$(call pin_fault,missing,^FAIL port link_ready of fretsaw_trm has no pin$$)
+	$(call pin_fault,shapeless,^FAIL pin hclk has no geometry$$)
+	$(call pin_fault,swapped,^FAIL notch pin [0-9]* along the notch is tdc_lead\[20\]. tdc_strobe\[20\] expected$$)
+	$(call pin_fault,inside,^FAIL pin scan_en at .* lies on no edge of the outline$$)
+	$(call pin_fault,extra,^FAIL pin hsel_spare is no port of fretsaw_trm$$)
+	$(call pin_fault,notchless,^FAIL no notch obstruction at the origin)
+	@echo "pin-table-fault: 6 broken abstracts rejected"
