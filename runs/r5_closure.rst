@@ -211,7 +211,7 @@ matcher now registers the time less each window shift (commit 075bc13), one
 subtraction fewer on those paths, with the same decisions in every cycle.
 
 After the first ECO round (repair on the extraction, every net routed
-again, the flow's report on the new extraction):
+again, the flow's report at the end of the round):
 
 ======================================= ==================
 Figure                                  R5, first ECO round
@@ -235,8 +235,32 @@ register itself belongs at the pin, which the next placement must do by
 query. The second ECO round was running when this record was written and
 gave no figure.
 
+These figures of the first round are wrong. The round's report timed the
+nets it had not changed on the extraction read before the repair, and the
+changed nets on placement estimates, so it never saw the new routes. An
+OpenSTA session on the routed round's own extraction (``6_3_eco_before``,
+written by the second round) read ``clk_core`` at -1.126 ns, TNS -34.9 ns,
+slow corner:
+
+.. code-block:: text
+
+   Startpoint: g_bank[4].u_ring_buffer.write_pointer[10]$_DFFE_PN0P_
+   Endpoint: g_bank[4].u_ring_buffer.u_sram.u_macro
+      1    0.008    0.145    0.263    4.136 v g_bank[4].u_match_bank.cell_220379/X (sg13g2_xor2_1)
+      1    0.106    1.893    1.694    6.248 v g_bank[4].u_match_bank.cell_220386/Y (sg13g2_nand4_1)
+                                    -1.126   slack (VIOLATED)
+
+The round routed every net again from a fresh global route, and the output
+net of ``cell_220386``, 153 um long before the round, came back at 413 um.
+``make clock-check``'s script on the same database read ``clk_core`` from
+2.702 to 3.496 ns, a skew of 0.795 ns: the round's trim put two buffers
+ahead of a leaf that then became the latest (0.730 ns later). The ECO has
+since kept every unchanged net's global route and delays only leaves whose
+latest pin stays within the clock's latest (commit ddc7fa8).
+
 ``clk_core``'s skew came from the tree stage's trim: on the platform's clock
 wire (2.49 ohm/um) it delayed leaves that the routed wires then made the
 latest, and the latest path runs through one of its buffers. The clock wire
 estimate is now the one fitted to R3's extraction (commit c3e475e). The
-ECO's own trim works on the extracted wires and brings the early leaves up.
+ECO's own trim works on the extracted wires, but in R5's first round it
+overshot, as above.

@@ -231,5 +231,6 @@ R1 to R3 read the same RTL and synthesis settings as F6 but keep the
 registers' names through synthesis; R3 continues R2's databases. Sign-off's
 figures for R3 stand in the README and ``signoff/pending``. R5 rebuilds from
 synthesis with the fixes to R3's misses; its row gives the block after its
-first ECO round, timed by the flow on its own extraction (-0.45 ns routed
-before that round).
+first ECO round as the flow reported it (-0.45 ns routed before that
+round); that report did not read the round's new routes, whose extraction
+gave -1.126 ns (``r5_closure.rst``).
