@@ -47,8 +47,18 @@ eco_trim_clock_skew $eco_skew_target $trim_delay $clock_trim_buffer ${eco_output
 repair_clock_sink_slew $eco_clock_slew_limit $clock_sink_buffer $clock_macro_buffer ${eco_output}_sink
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
+
+# Remove the repair's long buffer chains, and repair with buffers again where that cost slack:
+# the global-route stage of run R7 took 101 buffers off the Gray-to-binary time conversion and
+# its long first net, and read -1.999 ns after it against -0.618 ns before
+set chained_slack [sta::worst_slack -max]
 if {[remove_buffer_chains $buffer_chain_length]} {
   repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes -skip_buffering
+  set unchained_slack [sta::worst_slack -max]
+  puts [format "ECO: worst slack %.3f ns with the chains, %.3f ns without" $chained_slack $unchained_slack]
+  if {$unchained_slack < $chained_slack - 0.02} {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
+  }
 }
 # Setup repair takes out buffers where that gains time, the long wires' repeaters too, which
 # left slew over the limit at the output ports' buffers after placement (run R1): repair again

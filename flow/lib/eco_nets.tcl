@@ -115,9 +115,11 @@ proc eco_legalize {snapshot} {
 
 # Put a buffer ahead of each leaf buffer of clk_hit and clk_core whose earliest register or SRAM
 # comes more than the target before the clock's latest, if its latest then stays within the
-# clock's latest. The tree stage's trim delayed whole leaves by their earliest pin and made
-# some of them the latest (run R5's first round: skew 0.795 ns, a leaf 0.73 ns later). One
-# round, since new nets carry no extracted wire and a second round reads them short.
+# clock's latest and every path that its registers launch keeps the delay in setup slack. The
+# tree stage's trim delayed whole leaves by their earliest pin and made some of them the latest
+# (run R5's first round: skew 0.795 ns, a leaf 0.73 ns later), and put three trim buffers ahead
+# of u_trigger_queue.now_bunch, which launches the worst path. One round, since new nets carry
+# no extracted wire and a second round reads them short.
 proc eco_trim_clock_skew {target delay buffer prefix} {
   set trims 0
   foreach clock {clk_hit clk_core} {
@@ -134,33 +136,47 @@ proc eco_trim_clock_skew {target delay buffer prefix} {
       if {![string match sg13g2_buf_* [get_property $leaf ref_name]]} {
         continue
       }
+      set slack 1e9
+      foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        set value [get_property $output slack_max]
+        if {[string is double -strict $value]} {
+          set slack [expr {min($slack, $value)}]
+        }
+      }
       set name [get_full_name $leaf]
       if {[dict exists $leaves $name]} {
-        lassign [dict get $leaves $name] first last
-        dict set leaves $name [list [expr {min($first, $arrival)}] [expr {max($last, $arrival)}]]
+        lassign [dict get $leaves $name] first last worst
+        dict set leaves $name [list [expr {min($first, $arrival)}] [expr {max($last, $arrival)}] \
+          [expr {min($worst, $slack)}]]
       } else {
-        dict set leaves $name [list $arrival $arrival]
+        dict set leaves $name [list $arrival $arrival $slack]
       }
     }
     set threshold [expr {$latest - $target}]
     set early 0
-    set delayed 0
+    set late 0
+    set critical 0
     dict for {name span} $leaves {
-      lassign $span first last
+      lassign $span first last worst
       if {$first >= $threshold} {
         continue
       }
       incr early
       if {$last + $delay > $latest} {
+        incr late
+        continue
+      }
+      if {$worst < $delay} {
+        incr critical
         continue
       }
       incr trims
-      incr delayed
       insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/A] -buffer_name ${prefix}_$trims \
         -net_name ${prefix}_${trims}_net
     }
-    puts [format "Clock trim, %s: latest %.3f ns, %d leaves with a pin before %.3f ns, %d delayed" \
-      $clock $latest $early $threshold $delayed]
+    puts [format "Clock trim, %s: latest %.3f ns, %d leaves with a pin before %.3f ns, %d left as the latest would move, %d left for their launched paths' slack" \
+      $clock $latest $early $threshold $late $critical]
   }
+  puts "Clock trim: $trims buffers"
   return $trims
 }
