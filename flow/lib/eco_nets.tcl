@@ -90,13 +90,36 @@ proc eco_mark_dirty {nets} {
   }
 }
 
-# Legalize with every unchanged cell locked, so that only new, resized and moved cells move
+# Legalize with every unchanged cell locked, so that only new, resized and moved cells move.
+# A cell that join_regions added to a fence that it lies beside moves too: three antenna diodes
+# of run R7 joined a fence from outside it and stayed there, locked (DPL-0033).
 proc eco_legalize {snapshot} {
   lassign $snapshot cells
+  set outside [dict create]
+  foreach region [$::block getRegions] {
+    set boxes [$region getBoundaries]
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        set box [$inst getBBox]
+        set inside 0
+        foreach fence $boxes {
+          if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax]
+              && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          dict set outside [$inst getName] 1
+        }
+      }
+    }
+  }
+  puts "ECO: [dict size $outside] fence members outside their fence"
   set locked {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] && ![dict exists $outside $name]
         && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
