@@ -48,18 +48,10 @@ repair_clock_sink_slew $eco_clock_slew_limit $clock_sink_buffer $clock_macro_buf
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
 
-# Remove the repair's long buffer chains, and repair with buffers again where that cost slack:
-# the global-route stage of run R7 took 101 buffers off the Gray-to-binary time conversion and
-# its long first net, and read -1.999 ns after it against -0.618 ns before
-set chained_slack [sta::worst_slack -max]
-if {[remove_buffer_chains $buffer_chain_length]} {
-  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes -skip_buffering
-  set unchained_slack [sta::worst_slack -max]
-  puts [format "ECO: worst slack %.3f ns with the chains, %.3f ns without" $chained_slack $unchained_slack]
-  if {$unchained_slack < $chained_slack - 0.02} {
-    repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
-  }
-}
+# The repair's buffer chains stay. Removing them in run R7's first round merged nets that kept
+# the extraction of one of their pieces, so no repair saw their load, and an sg13g2_inv_1 of
+# u_trigger_queue.event_number[9] came out driving 0.47 pF routed (2.97 ns of slew).
+
 # Setup repair takes out buffers where that gains time, the long wires' repeaters too, which
 # left slew over the limit at the output ports' buffers after placement (run R1): repair again
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
