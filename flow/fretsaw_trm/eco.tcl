@@ -67,24 +67,10 @@ join_regions
 eco_legalize $snapshot
 global_connect
 
-# Route the changed nets globally, and those that the shift round unrouted, and keep every other
-# net's global route. A fresh global route moved slack by up to 0.9 ns in run R5's first round
-# (g_bank[4]'s write address, a 153 um net routed at 413 um). The incremental global route
-# starts after the repair: started before, it stopped on a removed buffer chain (GRT-0703).
-set changed [eco_changed_nets $snapshot]
-eco_unroute $changed
-set unrouted [eco_unrouted_nets]
-puts "ECO: [llength $changed] nets changed, [llength $unrouted] nets to route globally"
-write_db $results/${eco_output}_repaired.odb
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-eco_mark_dirty $unrouted
-global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
-
-# Route every signal net again in detail along its global route. Kept wires stopped the router
-# where they reach a pin off the routing grid, an SRAM's or a port's (DRT-1010).
+# Route every signal net again from a new global route. Kept detailed wires stopped the router
+# where they reach a pin off the routing grid, an SRAM's or a port's (DRT-1010), and the
+# incremental global route in a new session knows no route but the changed nets' own: in run
+# R7 it left 2,172 of the repair's new nets without a route, and so without a wire.
 set rerouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -92,16 +78,30 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "ECO: $rerouted more nets to route in detail"
+puts "ECO: $rerouted nets to route again"
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/${eco_output}_congestion.rpt -verbose
 
-# Route in detail, then repair antennas on the detailed routes, since repair_antennas takes no
-# incremental global route (GRT-0045)
+# Repair antennas on the global routes with jumpers and diodes, as the global-route stage does.
+# Without it 175 to 229 nets were over the ratio after routing again (runs R2 and R3).
+repair_antennas
+global_route -start_incremental
+join_regions
+detailed_placement
+global_connect
+global_route -end_incremental
+
 detailed_route -output_drc $reports/${eco_output}_drc.rpt
 set antenna_stage $eco_output
 source flow/lib/antenna_repair.tcl
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# Stop on any signal net left without a wire, which the router does not count as a violation
+eco_check_routed
 
 save_stage $eco_output
 

@@ -76,18 +76,13 @@ proc eco_unroute {nets} {
   }
 }
 
-# Mark nets for the incremental global route by connecting one of their pins again
-proc eco_mark_dirty {nets} {
-  foreach net $nets {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      set kept [$net isDoNotTouch]
-      $net setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $net
-      $net setDoNotTouch $kept
-    }
+# Fail when a signal net with two or more pins has no wire
+proc eco_check_routed {} {
+  set open [eco_unrouted_nets]
+  if {[llength $open]} {
+    error "ECO: [llength $open] signal nets have no wire: [lrange [lmap net $open {$net getName}] 0 9]"
   }
+  puts "ECO: every signal net is routed"
 }
 
 # Legalize with every unchanged cell locked, so that only new, resized and moved cells move.
