@@ -16,10 +16,19 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 repair_antennas
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin -max_passes $repair_passes
-# Setup repair strung 40 single-fanout buffers (5.5 ns) on clk_core's worst path here in run R1
+
+# Setup repair strung 40 single-fanout buffers (5.5 ns) on clk_core's worst path here in run R1.
+# Remove such chains, and repair with buffers again where that cost slack: run R7 read -0.618 ns
+# before taking 101 buffers off the time conversion's long nets and -1.999 ns after.
+set chained_slack [sta::worst_slack -max]
 if {[remove_buffer_chains $buffer_chain_length]} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $grt_setup_margin -max_passes $repair_passes -skip_buffering
+  set unchained_slack [sta::worst_slack -max]
+  puts [format "Global route: worst slack %.3f ns with the chains, %.3f ns without" $chained_slack $unchained_slack]
+  if {$unchained_slack < $chained_slack - 0.02} {
+    repair_timing -setup -setup_margin $grt_setup_margin -max_passes $repair_passes
+  }
 }
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -start_incremental
