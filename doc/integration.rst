@@ -94,9 +94,13 @@ Measured clocks and IR drop
 
 Insertion and skew are measured at the slow corner on the extracted wires,
 from each clock port through its OCC to every register and SRAM clock pin
-(``make clock-check``). The IR drop is static, from sign-off. The figures are
-those of run R3, the newest routed block that has them all, and will be
-replaced by those of the final run.
+(``make clock-check``). The clock figures are those of run R3, the newest
+routed block whose every net is routed. The IR drop is static, from
+sign-off, on run R7's grid. R7's ECO left signal nets without a wire, which
+leaves the grid as built, but those nets carry no wire capacitance, so the
+cells' currents and the drop read somewhat low. R3's grid had lost 49 via
+stacks on two VSS rails at the SRAM halo edge and read 1.60% on VSS and
+0.07% on VDD. These figures will be replaced by those of the final run.
 
 ========================== ========= ======= ==========================
 Clock/rail                 Figure    Limit   Run
@@ -105,8 +109,8 @@ Clock/rail                 Figure    Limit   Run
 ``clk_hit`` skew           0.411 ns  0.5 ns  R3, ``make clock-check``
 ``clk_core`` insertion     3.500 ns  3.5 ns  R3, ``make clock-check``
 ``clk_core`` skew          0.462 ns  0.5 ns  R3, ``make clock-check``
-VDD drop                   0.07%     3%      R3, ``signoff``
-VSS drop                   1.60%     3%      R3, ``signoff``
+VDD drop                   0.04%     3%      R7, ``signoff``
+VSS drop                   0.12%     3%      R7, ``signoff``
 ========================== ========= ======= ==========================
 
 On R3, ``clk_core`` reaches 3.5005 ns before rounding and so misses its limit

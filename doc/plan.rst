@@ -585,9 +585,14 @@ that the cell count came nearest the planned 32,000. A quick generic synthesis
 The planned 32,000 cells do not hold for the flow's synthesis, which maps for
 delay at the ``clk_hit`` period. Run S1 counted 45,977 standard cells without
 the mapper's buffers at depth 4, with 8,185 flip-flops, before the RTL was
-restructured for timing. The present RTL gives 54,709 standard cells without
+restructured for timing. The RTL of run R5 gave 54,709 standard cells without
 the mapper's 3,920 buffers and 10,059 flip-flops, besides the nine SRAMs
-(``make synth``, ``reports/synth_area.txt``). This is the size of the block.
+(``make synth``, ``reports/synth_area.txt``), and the table below splits that
+netlist. The present RTL adds a reported-limit flag and register to each
+channel of the matchers (commit 772c502, 256 flip-flops), and gives
+56,823 standard cells without the mapper's 4,307 buffers and 10,315
+flip-flops (run R7). This is the size of the block. The table has not been
+made again for it.
 
 The table splits these cells by unit. It comes from the flow's synthesis with
 every unit under ``fretsaw_trm`` kept as a module of its own, followed by

@@ -220,6 +220,26 @@ A dash marks a figure that was not measured at that stage.
      - 0
      - 1,338,450
      - ``r5_closure.rst``
+   * - R6
+     - 5b0bf09
+     - placement
+     - 0.000/0
+     - -1.133/-8.17
+     - \-
+     - \-
+     - \-
+     - 1,236,842
+     - ``r6_r7_rebuild.rst``
+   * - R7
+     - 016ee73 to 27e6da1
+     - GDS, 2,172 nets without a wire
+     - 0.000/0
+     - -0.813/-14.2
+     - see record
+     - 0
+     - 0
+     - 1,382,310
+     - ``r6_r7_rebuild.rst``
 
 C1 ran the RTL of P1 and P2, from before the timing restructure, through
 every stage to learn what the later stages cost. Its timing is not a result
@@ -234,3 +254,10 @@ synthesis with the fixes to R3's misses; its row gives the block after its
 first ECO round as the flow reported it (-0.45 ns routed before that
 round); that report did not read the round's new routes, whose extraction
 gave -1.126 ns (``r5_closure.rst``).
+
+R6 rebuilt from synthesis and was stopped after placement, where the
+registered window bases of commit 075bc13 missed by 1.133 ns. R7 rebuilt
+from synthesis without them and with ECO rounds that routed only the changed
+nets globally; those rounds left 2,172 of the repair's new nets without a
+wire, so R7's routed figures are those of an open block (``r6_r7_rebuild.rst``).
+R6 and R7 ran with 12 threads.
