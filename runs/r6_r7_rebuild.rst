@@ -192,8 +192,10 @@ cells (83,358 against R3's 78,397); it does not depend on the wires.
 Sign-off
 --------
 
-``make signoff`` ran ``signoff`` on R7's final database (12 jobs). The checks
-that read the layout judge an open block:
+``make signoff`` ran ``signoff`` on R7's final database (12 jobs). Its
+verdict was SIGNOFF FAIL: 21 checks passed, crossings, routing, antenna, LVS,
+parasitics and record failed, and slack and electrical stayed open. The
+checks that read the layout judge an open block:
 
 ========================= ======= ==============================================
 Check                     Verdict Item
@@ -213,6 +215,10 @@ crossings                 FAIL    4 chain ends in ``clk_hit`` registers that
 antenna                   FAIL    nothing fails under the pending row
 ir                        PASS    VDD 0.04% (0.525 mV), VSS 0.12% (1.44 mV),
                                   against R3's 0.07% and 1.60%
+drc                       PASS    3 of 3 items, 47 minutes
+record                    FAIL    11 of 18 figures within 2% of R3's in
+                                  ``runs/signoff.csv``
+goals                     PASS    die area within 5.7 mm2
 ========================= ======= ==============================================
 
 The crossing of the trigger queue's top pointer bit moved: the top bits of
