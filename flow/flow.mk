@@ -24,7 +24,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 run_openroad = mkdir -p $(LOGS) && $(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log
 
-.PHONY: synth floorplan global_place place cts grt route fill finish eco skew ci-flow ci-constraints \
+.PHONY: synth floorplan global_place place cts grt route fill finish eco routed-eco ci-flow ci-constraints \
 	check-floorplan test-check-floorplan test-ci-checks early clock-check clock-check-fault
 
 synth: $(RESULTS)/1_synth.v
@@ -37,7 +37,7 @@ route: $(RESULTS)/5_2_route.odb
 fill: $(RESULTS)/6_1_fill.odb
 finish: $(RESULTS)/6_final.gds
 eco: $(RESULTS)/6_3_eco.odb
-skew: $(RESULTS)/6_4_skew.odb
+routed-eco: $(RESULTS)/6_4_routed_eco.odb
 
 # Stages
 $(RESULTS)/1_synth.v: $(RTL) $(DESIGN_JSON) flow/lib/synth.tcl flow/$(DESIGN)/setup.tcl
@@ -88,17 +88,25 @@ $(RESULTS)/6_3_eco_shift.odb: $(RESULTS)/6_2_eco.odb flow/$(DESIGN)/eco_shift.tc
 $(RESULTS)/6_3_eco.odb: $(RESULTS)/6_3_eco_shift.odb flow/$(DESIGN)/eco.tcl flow/lib/eco_nets.tcl flow/lib/antenna_repair.tcl
 	export ECO_INPUT=6_3_eco_shift ECO_OUTPUT=6_3_eco; $(call run_openroad,flow/$(DESIGN)/eco.tcl,6_3_eco)
 
-# Useful skew on the last round's routed block, for the registers that still miss setup: shift and
-# capture time each register first, since the stage times func alone
-$(REPORTS)/6_4_skew_probe_%.txt: $(RESULTS)/$(LAST_ECO).odb flow/lib/skew_probe.tcl
-	export PROBE_INPUT=$(LAST_ECO) MODE=$*; $(call run_openroad,flow/lib/skew_probe.tcl,6_4_skew_probe_$*)
+# ECO on the last round's routed block for the endpoints that still miss setup: sizing on the
+# extracted wires, then useful skew, with only the changed nets routed again. Shift and capture time
+# each register first, since the stage times func alone, and again on its result for the record.
+$(REPORTS)/6_4_routed_eco_probe_%.txt: $(RESULTS)/$(LAST_ECO).odb flow/lib/mode_probe.tcl
+	export PROBE_INPUT=$(LAST_ECO) PROBE_OUTPUT=6_4_routed_eco_probe MODE=$*; \
+		$(call run_openroad,flow/lib/mode_probe.tcl,6_4_routed_eco_probe_$*)
 
-$(RESULTS)/6_4_skew.odb: $(RESULTS)/$(LAST_ECO).odb $(REPORTS)/6_4_skew_probe_shift.txt $(REPORTS)/6_4_skew_probe_capture.txt \
-		flow/lib/skew.tcl flow/lib/eco_nets.tcl flow/lib/eco_guides.tcl flow/lib/antenna_repair.tcl
-	export SKEW_INPUT=$(LAST_ECO) SKEW_OUTPUT=6_4_skew; $(call run_openroad,flow/lib/skew.tcl,6_4_skew)
+$(RESULTS)/6_4_routed_eco.odb: $(RESULTS)/$(LAST_ECO).odb $(REPORTS)/6_4_routed_eco_probe_shift.txt \
+		$(REPORTS)/6_4_routed_eco_probe_capture.txt flow/lib/routed_eco.tcl flow/lib/eco_nets.tcl \
+		flow/lib/eco_guides.tcl flow/lib/antenna_repair.tcl
+	export ECO_INPUT=$(LAST_ECO) ECO_OUTPUT=6_4_routed_eco; $(call run_openroad,flow/lib/routed_eco.tcl,6_4_routed_eco)
 
-$(RESULTS)/6_final.odb: $(RESULTS)/6_4_skew.odb flow/lib/final.tcl
-	export FINAL_INPUT=6_4_skew; $(call run_openroad,flow/lib/final.tcl,6_final)
+$(REPORTS)/6_4_routed_eco_after_%.txt: $(RESULTS)/6_4_routed_eco.odb flow/lib/mode_probe.tcl
+	export PROBE_INPUT=6_4_routed_eco PROBE_OUTPUT=6_4_routed_eco_after MODE=$*; \
+		$(call run_openroad,flow/lib/mode_probe.tcl,6_4_routed_eco_after_$*)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_4_routed_eco.odb $(REPORTS)/6_4_routed_eco_after_shift.txt \
+		$(REPORTS)/6_4_routed_eco_after_capture.txt flow/lib/final.tcl
+	export FINAL_INPUT=6_4_routed_eco; $(call run_openroad,flow/lib/final.tcl,6_final)
 
 # Stream out with a run-time copy of the platform's layer technology that names the LEFs and the layer map
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

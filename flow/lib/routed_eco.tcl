@@ -1,43 +1,52 @@
-# Useful skew on the routed block: delay the clock of each register that still misses setup in its
-# own clock by buffers on its clock pin alone, route only the changed nets, and keep every other
-# wire and global-route guide.
+# ECO on the routed block for the last setup misses: size cells on the extracted wires, then delay
+# the clock of each register that still misses setup in its own clock by buffers on its clock pin
+# alone. Only the changed nets are routed again; every other wire and global-route guide is kept.
 #
 # Cause (run R9's second ECO round): two endpoints missed setup in func and capture, the age check
 # u_match_control.over_age (-0.203 ns, 29 cells of a three-operand 24-bit subtraction and compare)
 # and g_bank[4].u_match_bank.out_data[20] (-0.121 ns, the read path in the box under g_bank[4]'s
-# SRAM). Their registers had 0.602 and 5.284 ns on the paths they launch and 0.230 and 0.220 ns of
-# input hold, but the ECO's useful-skew step judges hold room with the slow corner's buffer delay
-# and skipped them. Here each buffer is judged by the delay that it adds at the clock pin, the
-# slow corner's for setup and the fast corner's for hold, read before and after it goes in.
+# SRAM). The round's last repair timed its global routes; on the extracted wires the read path runs
+# through single-strength cells with up to 0.59 ns of slew (an sg13g2_nand4_1, 0.65 ns), which
+# sizing on those wires can take. Useful skew alone cannot close both within the clock's 0.5 ns skew
+# target: over_age's clock pin sits 0.05 ns before clk_core's latest, and a trial outside make that
+# put three buffers there read +0.082 ns at over_age but moved that pin about 0.24 ns past the latest.
+# The ECO's own useful-skew step judged hold room with the slow corner's buffer delay and skipped
+# both; here each buffer is judged by the delay that it adds at the clock pin, the slow corner's for
+# setup and skew and the fast corner's for hold, read before and after it goes in.
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/lib/eco_nets.tcl
 source flow/lib/eco_guides.tcl
 
+# Sizing and useful skew aim at this setup slack, and keep this hold slack
+set routed_setup_target 0.05
+set routed_hold_margin 0.1
 # A buffer goes on a failing register's clock pin while its setup slack is under the target, the
 # paths that it launches keep the target, its inputs keep the hold margin in every mode, and its
-# clock pin stays within the clock's latest. The first buffer is taken at the delays below, each
-# further one at the delay that the last one added at the clock pin; a trial on run R9's finished
-# block read about 0.095 ns per sg13g2_buf_2 at the slow corner.
+# clock pin stays this guard inside the clock's skew and insertion targets (the specification's
+# clock targets, as scripts/clock_report.tcl checks them), measured from the clock's earliest pin.
+# The first buffer is taken at the delays below, each further one at the delay that the last one
+# added at the clock pin; a trial on run R9's finished block read about 0.095 ns per sg13g2_buf_2
+# at the slow corner.
 set skew_buffer sg13g2_buf_2
-set skew_setup_target 0.05
-set skew_hold_margin 0.1
 set skew_max_buffers 4
 set skew_buffer_slow 0.15
 set skew_buffer_fast 0.08
+set skew_clock_targets {clk_hit {2.7 0.5} clk_core {3.5 0.5}}
+set skew_clock_guard 0.05
 
-set skew_input $::env(SKEW_INPUT)
-set skew_output $::env(SKEW_OUTPUT)
-load_stage $skew_input
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+load_stage $eco_input
 set ::clock_tree_built 1
 read_constraints func
 set_wires
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Shift and capture times each register in its own run (skew_probe.tcl): read their slack
+# Shift and capture time each register in runs of their own (mode_probe.tcl): read their slack
 proc read_probe {mode} {
-  set file $::reports/${::skew_output}_probe_$mode.txt
+  set file $::reports/${::eco_output}_probe_$mode.txt
   set handle [open $file]
   set probe [dict create]
   foreach line [split [read $handle] \n] {
@@ -53,7 +62,7 @@ proc read_probe {mode} {
   if {[dict size $probe] == 0} {
     error "$file lists no register"
   }
-  puts "Skew: [dict size $probe] registers read from $file"
+  puts "Routed ECO: [dict size $probe] registers read from $file"
   return $probe
 }
 set probes [dict create shift [read_probe shift] capture [read_probe capture]]
@@ -61,7 +70,7 @@ set probes [dict create shift [read_probe shift] capture [read_probe capture]]
 # Read the routed wires for each corner; the new clock nets are estimated from placement
 remove_fillers
 estimate_parasitics -placement
-read_corner_parasitics $skew_input
+read_corner_parasitics $eco_input
 report_worst_slack -max
 report_worst_slack -min
 
@@ -86,43 +95,55 @@ proc data_inputs {cell} {
   return $inputs
 }
 
-# Latest clock pin of each clock outside the clock controllers: no register is delayed past it,
-# so that the skew does not grow
-proc latest_arrival {clock} {
-  set latest 0.0
+# Earliest clock pin of a clock outside the clock controllers, as the clock check measures skew
+proc earliest_arrival {clock} {
+  set earliest 1e9
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     if {![string match u_occ_* [get_full_name $pin]]} {
-      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
     }
   }
-  return $latest
+  return $earliest
 }
 
 set snapshot [eco_snapshot]
-# Legalize once with every cell locked, which readies the legalizer for the new buffers
+# Legalize once with every cell locked, which readies the legalizer for the new cells
 eco_legalize $snapshot
+
+# Size cells on the extracted wires, registers left as they are, since a register's clock-to-output
+# delay also times the scan path that it launches in shift, which this run does not time
+set registers [all_registers -cells]
+set_dont_touch $registers
+repair_timing -setup -setup_margin $routed_setup_target -max_passes $repair_passes -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal
+unset_dont_touch $registers
+repair_timing -hold -hold_margin $routed_hold_margin
+report_worst_slack -max
+report_worst_slack -min
 
 # Failing endpoints in the clocks' own groups, names taken at once since a netlist change frees
 # the paths found
 set endpoints {}
 foreach clock {clk_core clk_hit} {
-  set latest($clock) [latest_arrival $clock]
+  lassign [dict get $skew_clock_targets $clock] insertion skew
+  set bound($clock) [expr {min([earliest_arrival $clock] + $skew, $insertion) - $skew_clock_guard}]
+  puts [format "Routed ECO: %s clock pins may move up to %.3f ns" $clock $bound($clock)]
   foreach path [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 200 \
-      -endpoint_path_count 1 -slack_max $skew_setup_target -corner slow] {
+      -endpoint_path_count 1 -slack_max $routed_setup_target -corner slow] {
     lappend endpoints [list $clock [get_full_name [get_property $path endpoint]]]
   }
 }
-puts "Skew: [llength $endpoints] endpoints under $skew_setup_target ns of setup slack"
+puts "Routed ECO: [llength $endpoints] endpoints under $routed_setup_target ns of setup slack"
 
 set count 0
-set registers 0
+set skewed 0
 set done [dict create]
 set summary {}
 foreach entry $endpoints {
   lassign $entry clock endpoint
   set pin [get_pins -quiet $endpoint]
   if {$pin eq ""} {
-    puts "Skew: $endpoint is a port, left"
+    puts "Routed ECO: $endpoint is a port, left"
     continue
   }
   set cell [get_cells -of_objects $pin]
@@ -144,7 +165,7 @@ foreach entry $endpoints {
   set reason "setup met"
   while {1} {
     set setup [worst_of $inputs slack_max]
-    if {$setup >= $skew_setup_target} {
+    if {$setup >= $routed_setup_target} {
       set reason "setup met"
       break
     }
@@ -157,7 +178,7 @@ foreach entry $endpoints {
     set hold [worst_of $inputs slack_min]
     foreach mode {shift capture} {
       if {![dict exists $probes $mode $name]} {
-        error "Skew: $name is missing from the $mode probe"
+        error "Routed ECO: $name is missing from the $mode probe"
       }
       lassign [dict get $probes $mode $name] probe_setup probe_hold probe_launch
       if {$probe_launch ne "-"} {
@@ -168,23 +189,23 @@ foreach entry $endpoints {
       }
     }
     set arrival [get_property $clock_pin arrival_max_rise]
-    if {$launch - $slow_step < $skew_setup_target} {
+    if {$launch - $slow_step < $routed_setup_target} {
       set reason [format "launched paths' setup %.3f ns" $launch]
       break
     }
-    if {$hold - $fast_step < $skew_hold_margin} {
+    if {$hold - $fast_step < $routed_hold_margin} {
       set reason [format "input hold %.3f ns" $hold]
       break
     }
-    if {$arrival + $slow_step > $latest($clock)} {
-      set reason [format "clock pin at %.3f ns, the clock's latest %.3f ns" $arrival $latest($clock)]
+    if {$arrival + $slow_step > $bound($clock)} {
+      set reason [format "clock pin at %.3f ns, bound %.3f ns" $arrival $bound($clock)]
       break
     }
     set early [get_property $clock_pin arrival_min_rise]
     incr count
     incr buffers
     insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins $clock_name] \
-      -buffer_name useful_skew_$count -net_name useful_skew_${count}_net
+      -buffer_name routed_eco_skew_$count -net_name routed_eco_skew_${count}_net
     set clock_pin [get_pins $clock_name]
     set slow_step [expr {[get_property $clock_pin arrival_max_rise] - $arrival}]
     set fast_step [expr {[get_property $clock_pin arrival_min_rise] - $early}]
@@ -192,15 +213,15 @@ foreach entry $endpoints {
     set added_fast [expr {$added_fast + $fast_step}]
   }
   if {$buffers} {
-    incr registers
+    incr skewed
   }
   set line [format "%s (%s): setup %.3f -> %.3f ns, %d buffers, %.3f ns slow, %.3f ns fast; stopped: %s" \
     $name $clock $start_setup [worst_of $inputs slack_max] $buffers $added_slow $added_fast $reason]
-  puts "Skew: $line"
+  puts "Routed ECO: $line"
   lappend summary $line
 }
-puts "Skew: $count buffers on $registers registers"
-set handle [open $::reports/${skew_output}_registers.txt w]
+puts "Routed ECO: $count buffers on $skewed registers"
+set handle [open $::reports/${eco_output}_skew.txt w]
 puts $handle [join $summary \n]
 close $handle
 report_worst_slack -max
@@ -214,7 +235,7 @@ eco_legalize $snapshot
 global_connect
 set changed [eco_changed_nets $snapshot]
 eco_unroute $changed
-puts "Skew: [llength $changed] nets changed"
+puts "Routed ECO: [llength $changed] nets changed"
 if {[llength $changed]} {
   set names [dict create]
   foreach net $changed {
@@ -226,17 +247,17 @@ if {[llength $changed]} {
   }
   global_route -allow_congestion
   eco_restore_guides $kept
-  detailed_route -output_drc $reports/${skew_output}_drc.rpt
-  set antenna_stage $skew_output
+  detailed_route -output_drc $reports/${eco_output}_drc.rpt
+  set antenna_stage $eco_output
   source flow/lib/antenna_repair.tcl
 }
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 eco_check_routed
-save_stage $skew_output
+save_stage $eco_output
 
 # Report on the new wires
-write_corner_parasitics $skew_output
-read_corner_parasitics $skew_output
-report_stage $skew_output
+write_corner_parasitics $eco_output
+read_corner_parasitics $eco_output
+report_stage $eco_output

@@ -1,4 +1,4 @@
-# Register slack in one mode, for the useful-skew stage, which times func alone
+# Register slack in one mode, for the routed ECO (routed_eco.tcl), which times func alone
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 
@@ -27,7 +27,7 @@ proc worst_of {pins property} {
   return [expr {$worst eq "" ? "-" : $worst}]
 }
 
-set file $::reports/6_4_skew_probe_$mode.txt
+set file $::reports/$::env(PROBE_OUTPUT)_$mode.txt
 set handle [open $file w]
 puts $handle "# register input_setup_ns input_hold_ns launched_setup_ns ($mode, [file tail $probe_input])"
 set count 0
@@ -48,4 +48,4 @@ foreach cell [all_registers -cells] {
   incr count
 }
 close $handle
-puts "Skew probe: $count registers written to $file"
+puts "Mode probe: $count registers written to $file"
