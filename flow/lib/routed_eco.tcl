@@ -111,11 +111,13 @@ set snapshot [eco_snapshot]
 eco_legalize $snapshot
 
 # Size cells on the extracted wires, registers left as they are, since a register's clock-to-output
-# delay also times the scan path that it launches in shift, which this run does not time
+# delay also times the scan path that it launches in shift, which this run does not time. No pin
+# swaps: on R9's block the first one stopped OpenROAD (signal 11 in the global router's dirty-net
+# note, grt::GlobalRouter::addDirtyNet, from dbITerm::disconnect) in a session with no global route.
 set registers [all_registers -cells]
 set_dont_touch $registers
 repair_timing -setup -setup_margin $routed_setup_target -max_passes $repair_passes -skip_buffering \
-  -skip_gate_cloning -skip_buffer_removal
+  -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 unset_dont_touch $registers
 repair_timing -hold -hold_margin $routed_hold_margin
 report_worst_slack -max
