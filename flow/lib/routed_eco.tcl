@@ -107,8 +107,6 @@ proc earliest_arrival {clock} {
 }
 
 set snapshot [eco_snapshot]
-# Legalize once with every cell locked, which readies the legalizer for the new cells
-eco_legalize $snapshot
 
 # Size cells on the extracted wires, registers left as they are, since a register's clock-to-output
 # delay also times the scan path that it launches in shift, which this run does not time. No pin
@@ -122,6 +120,10 @@ unset_dont_touch $registers
 repair_timing -hold -hold_margin $routed_hold_margin
 report_worst_slack -max
 report_worst_slack -min
+# Legalize the resized cells with every other cell locked, before any useful-skew buffer goes in.
+# The order matters: after a legalization in this session, the first resize stopped OpenROAD
+# (signal 11 in grt::GlobalRouter::addDirtyNet from dbInst::swapMaster) on R9's block.
+eco_legalize $snapshot
 
 # Failing endpoints in the clocks' own groups, names taken at once since a netlist change frees
 # the paths found
