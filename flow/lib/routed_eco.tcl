@@ -1,6 +1,7 @@
-# ECO on the routed block for the last setup misses: size cells on the extracted wires, then delay
-# the clock of each register that still misses setup in its own clock by buffers on its clock pin
-# alone. Only the changed nets are routed again; every other wire and global-route guide is kept.
+# ECO on the routed block for the last setup misses: delay the clock of each register that still
+# misses setup in its own clock by buffers on its clock pin alone, then size and buffer on the
+# extracted wires. Only the changed nets are routed again; every other wire and global-route guide
+# is kept.
 #
 # Cause (run R9's second ECO round): two endpoints missed setup in func and capture, the age check
 # u_match_control.over_age (-0.203 ns, 29 cells of a three-operand 24-bit subtraction and compare)
@@ -8,11 +9,11 @@
 # SRAM). The round's last repair timed its global routes; on the extracted wires the read path runs
 # through single-strength cells with up to 0.59 ns of slew (an sg13g2_nand4_1, 0.65 ns), which
 # sizing on those wires can take. Useful skew alone cannot close both within the clock's 0.5 ns skew
-# target: over_age's clock pin sits 0.05 ns before clk_core's latest, and a trial outside make that
-# put three buffers there read +0.082 ns at over_age but moved that pin about 0.24 ns past the latest.
-# The ECO's own useful-skew step judged hold room with the slow corner's buffer delay and skipped
-# both; here each buffer is judged by the delay that it adds at the clock pin, the slow corner's for
-# setup and skew and the fast corner's for hold, read before and after it goes in.
+# target: a trial outside make that put three buffers on over_age's clock pin read +0.082 ns there
+# but moved the pin about 0.2 ns past clk_core's latest. The ECO's own useful-skew step judged hold
+# room with the slow corner's buffer delay and skipped both; here each buffer is judged by the delay
+# that it adds at the clock pin, the slow corner's for setup and skew and the fast corner's for hold,
+# read before and after it goes in.
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/lib/eco_nets.tcl
@@ -67,8 +68,10 @@ proc read_probe {mode} {
 }
 set probes [dict create shift [read_probe shift] capture [read_probe capture]]
 
-# Read the routed wires for each corner; the new clock nets are estimated from placement
+# Read the routed wires for each corner. New nets are estimated from placement with the repair's
+# scaled wire capacitance and slew bound, as in the ECO rounds.
 remove_fillers
+set_repair_wires
 estimate_parasitics -placement
 read_corner_parasitics $eco_input
 report_worst_slack -max
@@ -108,22 +111,10 @@ proc earliest_arrival {clock} {
 
 set snapshot [eco_snapshot]
 
-# Size cells on the extracted wires, registers left as they are, since a register's clock-to-output
-# delay also times the scan path that it launches in shift, which this run does not time. No pin
-# swaps: on R9's block the first one stopped OpenROAD (signal 11 in the global router's dirty-net
-# note, grt::GlobalRouter::addDirtyNet, from dbITerm::disconnect) in a session with no global route.
-set registers [all_registers -cells]
-set_dont_touch $registers
-repair_timing -setup -setup_margin $routed_setup_target -max_passes $repair_passes -skip_buffering \
-  -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-unset_dont_touch $registers
+# Repair hold first. Besides its own work, this readies the resizer: a resize as the session's first
+# netlist change stopped OpenROAD on R9's block (signal 11 in grt::GlobalRouter::addDirtyNet, from
+# dbInst::swapMaster), with or without a legalization before it, and did not after this repair.
 repair_timing -hold -hold_margin $routed_hold_margin
-report_worst_slack -max
-report_worst_slack -min
-# Legalize the resized cells with every other cell locked, before any useful-skew buffer goes in.
-# The order matters: after a legalization in this session, the first resize stopped OpenROAD
-# (signal 11 in grt::GlobalRouter::addDirtyNet from dbInst::swapMaster) on R9's block.
-eco_legalize $snapshot
 
 # Failing endpoints in the clocks' own groups, names taken at once since a netlist change frees
 # the paths found
@@ -231,9 +222,25 @@ close $handle
 report_worst_slack -max
 report_worst_slack -min
 
-# Legalize the new buffers with every other cell locked, and route only the changed nets. A global
-# route in a new session routes every net without a wire and writes guides for all: put every other
-# net's own guides back, so that the detailed router keeps their wires as they are.
+# Repair what useful skew left on the extracted wires, where only the new nets are estimated: sizing
+# and buffering, registers left as they are, since a register's clock-to-output delay also times
+# the scan path that it launches in shift, which this run does not time. No buffer removal, which
+# merges nets that would keep the extraction of one piece (run R7), and no pin swaps, whose first
+# one stopped OpenROAD on R9's block (signal 11 in the global router's dirty-net note). A trial of
+# this order on R9's block, outside make and without the scaled estimate, read +0.054 ns with 3
+# cells resized and 3 buffers added.
+set registers [all_registers -cells]
+set_dont_touch $registers
+repair_timing -setup -setup_margin $routed_setup_target -max_passes $repair_passes -skip_buffer_removal \
+  -skip_pin_swap
+unset_dont_touch $registers
+repair_timing -hold -hold_margin $routed_hold_margin
+report_worst_slack -max
+report_worst_slack -min
+
+# Legalize the new and resized cells with every other cell locked, and route only the changed nets.
+# A global route in a new session routes every net without a wire and writes guides for all: put
+# every other net's own guides back, so that the detailed router keeps their wires as they are.
 join_regions
 eco_legalize $snapshot
 global_connect
