@@ -28,10 +28,10 @@ set routed_hold_margin 0.1
 # clock targets, as scripts/clock_report.tcl checks them), measured from the clock's earliest pin.
 # The first buffer is taken at the delays below, each further one at the delay that the last one
 # added at the clock pin; a trial on run R9's finished block read about 0.095 ns per sg13g2_buf_2
-# at the slow corner.
+# at the slow corner, and a first run of this stage 0.110 to 0.114 ns.
 set skew_buffer sg13g2_buf_2
 set skew_max_buffers 4
-set skew_buffer_slow 0.15
+set skew_buffer_slow 0.12
 set skew_buffer_fast 0.08
 set skew_clock_targets {clk_hit {2.7 0.5} clk_core {3.5 0.5}}
 set skew_clock_guard 0.05
@@ -110,6 +110,15 @@ proc earliest_arrival {clock} {
 }
 
 set snapshot [eco_snapshot]
+
+# Note every net's global-route guides and take them out of the database. With them in, the
+# resizer built its buffer trees from global routes, and stopped on a net whose guides reach one
+# of its two pins (RSZ-0074, R9's block); without them it estimates from placement, as the new
+# nets are estimated. The unchanged nets get their own guides back before routing.
+set kept [eco_save_guides [dict create]]
+foreach net [$block getNets] {
+  $net clearGuides
+}
 
 # Repair hold first. Besides its own work, this readies the resizer: a resize as the session's first
 # netlist change stopped OpenROAD on R9's block (signal 11 in grt::GlobalRouter::addDirtyNet, from
@@ -248,11 +257,9 @@ set changed [eco_changed_nets $snapshot]
 eco_unroute $changed
 puts "Routed ECO: [llength $changed] nets changed"
 if {[llength $changed]} {
-  set names [dict create]
   foreach net $changed {
-    dict set names [$net getName] 1
+    dict unset kept [$net getName]
   }
-  set kept [eco_save_guides $names]
   foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
