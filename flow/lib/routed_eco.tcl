@@ -111,19 +111,12 @@ proc earliest_arrival {clock} {
 
 set snapshot [eco_snapshot]
 
-# Note every net's global-route guides and take them out of the database. With them in, the
-# resizer built its buffer trees from global routes, and stopped on a net whose guides reach one
-# of its two pins (RSZ-0074, R9's block); without them it estimates from placement, as the new
-# nets are estimated. The unchanged nets get their own guides back before routing.
+# Note every net's global-route guides and take them out of the database; the unchanged nets get
+# their own guides back before routing.
 set kept [eco_save_guides [dict create]]
 foreach net [$block getNets] {
   $net clearGuides
 }
-
-# Repair hold first. Besides its own work, this readies the resizer: a resize as the session's first
-# netlist change stopped OpenROAD on R9's block (signal 11 in grt::GlobalRouter::addDirtyNet, from
-# dbInst::swapMaster), with or without a legalization before it, and did not after this repair.
-repair_timing -hold -hold_margin $routed_hold_margin
 
 # Failing endpoints in the clocks' own groups, names taken at once since a netlist change frees
 # the paths found
@@ -225,6 +218,13 @@ foreach entry $endpoints {
   lappend summary $line
 }
 puts "Routed ECO: $count buffers on $skewed registers"
+# The resizer works here only after a useful-skew buffer has gone in. On R9's block a resize as the
+# session's first netlist change stopped OpenROAD (signal 11 in grt::GlobalRouter::addDirtyNet, from
+# dbInst::swapMaster), with or without a legalization before it; a hold repair ahead of it avoided
+# that, but then the resizer built its buffer trees from global routes and stopped (RSZ-0074).
+if {$count == 0} {
+  error "Routed ECO: no useful-skew buffer went in, and the resizer is not run without one (see above)"
+}
 set handle [open $::reports/${eco_output}_skew.txt w]
 puts $handle [join $summary \n]
 close $handle
