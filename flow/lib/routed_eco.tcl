@@ -109,13 +109,13 @@ proc earliest_arrival {clock} {
   return $earliest
 }
 
-# Move the critical sink at the end of a run of buffers onto the first buffer's output, skipping the
+# Move the critical sink at the end of a run of buffers onto an earlier net of the run, skipping the
 # buffers between. Fanout repair leaves such runs: on R9's block u_trigger_queue.now_bunch[2] reached
-# over_age's first gate through four sg13g2_buf_16 in series (0.52 ns), each with a side load. The
-# moves are not timed one by one: timing each with est::estimate_parasitic_net on R9's block read
-# worse after every call, trials and undoing alike (-0.34 to -0.56 ns, no move kept), so the stage
-# leaves the two changed nets of each move to the resizer's estimate in the repair that follows.
-proc hoist_critical_sinks {target} {
+# over_age's first gate through four sg13g2_buf_16 in series (0.52 ns), each with a side load. Each
+# move is timed before it is kept, with the run's nets estimated from placement throughout, so that
+# trials and undoing compare alike; one is kept where it raises the worst setup slack without taking
+# hold below the margin.
+proc hoist_critical_sinks {target hold_margin} {
   set runs {}
   foreach clock {clk_core clk_hit} {
     foreach path [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 20 \
@@ -132,7 +132,7 @@ proc hoist_critical_sinks {target} {
   foreach entry $runs {
     lassign $entry endpoint pins
     # The points alternate between a driver's output and a load's input: find the first run of buffers
-    set outputs {}
+    set feeds {}
     set sink ""
     for {set i 1} {$i + 1 < [llength $pins]} {incr i 2} {
       set input [lindex $pins $i]
@@ -140,28 +140,54 @@ proc hoist_critical_sinks {target} {
       set output [lindex $pins [expr {$i + 1}]]
       if {[string match sg13g2_buf_* [get_property $cell ref_name]]
           && [get_full_name [get_cells -of_objects [get_pins $output]]] eq [get_full_name $cell]} {
-        lappend outputs $output
+        lappend feeds [get_full_name [get_nets -of_objects [get_pins $input]]]
+        set last [get_full_name [get_nets -of_objects [get_pins $output]]]
         continue
       }
-      if {[llength $outputs]} {
+      if {[llength $feeds]} {
         set sink $input
         break
       }
     }
-    if {[llength $outputs] < 2 || [dict exists $seen $sink]} {
+    if {$sink eq "" || [dict exists $seen $sink]} {
       continue
     }
     dict set seen $sink 1
     set sink_pin [get_pins $sink]
-    set from [get_nets -of_objects $sink_pin]
-    set onto [get_nets -of_objects [get_pins [lindex $outputs 0]]]
-    set before [get_property $sink_pin arrival_max_rise]
-    set feed [get_property [get_pins [lindex $outputs 0]] arrival_max_rise]
-    disconnect_pin $from $sink_pin
-    connect_pin $onto $sink_pin
-    incr moved
-    puts [format "Routed ECO: %s (path to %s) moved from %s onto %s, past %d buffers (arrival %.3f ns there, %.3f ns at the first buffer's output)" \
-      $sink $endpoint [get_full_name $from] [get_full_name $onto] [expr {[llength $outputs] - 1}] $before $feed]
+    foreach name [concat $feeds [list $last]] {
+      est::estimate_parasitic_net [get_nets $name]
+    }
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set best ""
+    set best_setup $setup
+    foreach feed $feeds {
+      disconnect_pin [get_nets $last] $sink_pin
+      connect_pin [get_nets $feed] $sink_pin
+      est::estimate_parasitic_net [get_nets $feed]
+      est::estimate_parasitic_net [get_nets $last]
+      set trial_setup [sta::worst_slack -max]
+      set trial_hold [sta::worst_slack -min]
+      puts [format "Routed ECO: %s from %s onto %s: worst setup %.3f ns, hold %.3f ns" $sink $last $feed \
+        $trial_setup $trial_hold]
+      if {$trial_setup > $best_setup + 0.005 && $trial_hold >= min($hold, $hold_margin)} {
+        set best $feed
+        set best_setup $trial_setup
+      }
+      disconnect_pin [get_nets $feed] $sink_pin
+      connect_pin [get_nets $last] $sink_pin
+      est::estimate_parasitic_net [get_nets $feed]
+      est::estimate_parasitic_net [get_nets $last]
+    }
+    if {$best ne ""} {
+      disconnect_pin [get_nets $last] $sink_pin
+      connect_pin [get_nets $best] $sink_pin
+      est::estimate_parasitic_net [get_nets $best]
+      est::estimate_parasitic_net [get_nets $last]
+      incr moved
+      puts [format "Routed ECO: %s moved onto %s (%s): worst setup %.3f -> %.3f ns" $sink $best $endpoint \
+        $setup [sta::worst_slack -max]]
+    }
   }
   puts "Routed ECO: $moved sinks moved ahead of their buffer runs"
   return $moved
@@ -289,7 +315,9 @@ close $handle
 report_worst_slack -max
 report_worst_slack -min
 
-hoist_critical_sinks $routed_setup_target
+hoist_critical_sinks $routed_setup_target $routed_hold_margin
+report_worst_slack -max
+report_worst_slack -min
 
 # Repair what useful skew and the moves left on the extracted wires, where only the new nets are estimated: sizing
 # and buffering, registers left as they are, since a register's clock-to-output delay also times
