@@ -1,6 +1,6 @@
 # ECO on the routed block for the last setup misses: delay the clock of each register that still
-# misses setup in its own clock by buffers on its clock pin alone, move critical sinks ahead of
-# buffer runs, then size and buffer on the extracted wires. Only the changed nets are routed again; every other wire and global-route guide
+# misses setup in its own clock by buffers on its clock pin alone, then size and buffer on the
+# extracted wires. Only the changed nets are routed again; every other wire and global-route guide
 # is kept.
 #
 # Cause (run R9's second ECO round): two endpoints missed setup in func and capture, the age check
@@ -107,90 +107,6 @@ proc earliest_arrival {clock} {
     }
   }
   return $earliest
-}
-
-# Move the critical sink at the end of a run of buffers onto an earlier net of the run, skipping the
-# buffers between. Fanout repair leaves such runs: on R9's block u_trigger_queue.now_bunch[2] reached
-# over_age's first gate through four sg13g2_buf_16 in series (0.52 ns), each with a side load. Each
-# move is timed before it is kept, with the run's nets estimated from placement throughout, so that
-# trials and undoing compare alike; one is kept where it raises the worst setup slack without taking
-# hold below the margin.
-proc hoist_critical_sinks {target hold_margin} {
-  set runs {}
-  foreach clock {clk_core clk_hit} {
-    foreach path [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 20 \
-        -endpoint_path_count 1 -slack_max $target -corner slow] {
-      set pins {}
-      foreach point [get_property $path points] {
-        lappend pins [get_full_name [get_property $point pin]]
-      }
-      lappend runs [list [get_full_name [get_property $path endpoint]] $pins]
-    }
-  }
-  set moved 0
-  set seen [dict create]
-  foreach entry $runs {
-    lassign $entry endpoint pins
-    # The points alternate between a driver's output and a load's input: find the first run of buffers
-    set feeds {}
-    set sink ""
-    for {set i 1} {$i + 1 < [llength $pins]} {incr i 2} {
-      set input [lindex $pins $i]
-      set cell [get_cells -of_objects [get_pins $input]]
-      set output [lindex $pins [expr {$i + 1}]]
-      if {[string match sg13g2_buf_* [get_property $cell ref_name]]
-          && [get_full_name [get_cells -of_objects [get_pins $output]]] eq [get_full_name $cell]} {
-        lappend feeds [get_full_name [get_nets -of_objects [get_pins $input]]]
-        set last [get_full_name [get_nets -of_objects [get_pins $output]]]
-        continue
-      }
-      if {[llength $feeds]} {
-        set sink $input
-        break
-      }
-    }
-    if {$sink eq "" || [dict exists $seen $sink]} {
-      continue
-    }
-    dict set seen $sink 1
-    set sink_pin [get_pins $sink]
-    foreach name [concat $feeds [list $last]] {
-      est::estimate_parasitic_net [get_nets $name]
-    }
-    set setup [sta::worst_slack -max]
-    set hold [sta::worst_slack -min]
-    set best ""
-    set best_setup $setup
-    foreach feed $feeds {
-      disconnect_pin [get_nets $last] $sink_pin
-      connect_pin [get_nets $feed] $sink_pin
-      est::estimate_parasitic_net [get_nets $feed]
-      est::estimate_parasitic_net [get_nets $last]
-      set trial_setup [sta::worst_slack -max]
-      set trial_hold [sta::worst_slack -min]
-      puts [format "Routed ECO: %s from %s onto %s: worst setup %.3f ns, hold %.3f ns" $sink $last $feed \
-        $trial_setup $trial_hold]
-      if {$trial_setup > $best_setup + 0.005 && $trial_hold >= min($hold, $hold_margin)} {
-        set best $feed
-        set best_setup $trial_setup
-      }
-      disconnect_pin [get_nets $feed] $sink_pin
-      connect_pin [get_nets $last] $sink_pin
-      est::estimate_parasitic_net [get_nets $feed]
-      est::estimate_parasitic_net [get_nets $last]
-    }
-    if {$best ne ""} {
-      disconnect_pin [get_nets $last] $sink_pin
-      connect_pin [get_nets $best] $sink_pin
-      est::estimate_parasitic_net [get_nets $best]
-      est::estimate_parasitic_net [get_nets $last]
-      incr moved
-      puts [format "Routed ECO: %s moved onto %s (%s): worst setup %.3f -> %.3f ns" $sink $best $endpoint \
-        $setup [sta::worst_slack -max]]
-    }
-  }
-  puts "Routed ECO: $moved sinks moved ahead of their buffer runs"
-  return $moved
 }
 
 set snapshot [eco_snapshot]
@@ -315,11 +231,7 @@ close $handle
 report_worst_slack -max
 report_worst_slack -min
 
-hoist_critical_sinks $routed_setup_target $routed_hold_margin
-report_worst_slack -max
-report_worst_slack -min
-
-# Repair what useful skew and the moves left on the extracted wires, where only the new nets are estimated: sizing
+# Repair what useful skew left on the extracted wires, where only the new nets are estimated: sizing
 # and buffering, registers left as they are, since a register's clock-to-output delay also times
 # the scan path that it launches in shift, which this run does not time. No buffer removal, which
 # merges nets that would keep the extraction of one piece (run R7), and no pin swaps, whose first
