@@ -15,7 +15,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # For each register cell outside the clock controllers (SRAMs left out), write the worst slack over both corners of
-# its data inputs' setup and hold, and of the paths that it launches, "-" where none is timed
+# its data inputs' setup and hold, and of the paths that it launches (setup and hold), "-" where none is timed
 proc worst_of {pins property} {
   set worst ""
   foreach pin $pins {
@@ -29,7 +29,7 @@ proc worst_of {pins property} {
 
 set file $::reports/$::env(PROBE_OUTPUT)_$mode.txt
 set handle [open $file w]
-puts $handle "# register input_setup_ns input_hold_ns launched_setup_ns ($mode, [file tail $probe_input])"
+puts $handle "# register input_setup_ns input_hold_ns launched_setup_ns launched_hold_ns ($mode, [file tail $probe_input])"
 set count 0
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
@@ -43,8 +43,8 @@ foreach cell [all_registers -cells] {
     }
   }
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
-  puts $handle [format "%s %s %s %s" $name [worst_of $inputs slack_max] [worst_of $inputs slack_min] \
-    [worst_of $outputs slack_max]]
+  puts $handle [format "%s %s %s %s %s" $name [worst_of $inputs slack_max] [worst_of $inputs slack_min] \
+    [worst_of $outputs slack_max] [worst_of $outputs slack_min]]
   incr count
 }
 close $handle

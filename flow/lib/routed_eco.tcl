@@ -1,5 +1,6 @@
 # ECO on the routed block for the last setup misses: delay the clock of each register that still
-# misses setup in its own clock by buffers on its clock pin alone, then size and buffer on the
+# misses setup in its own clock by buffers on its clock pin alone, advance the clock of the
+# register that launches a path still missing by one tree level, then size and buffer on the
 # extracted wires. Only the changed nets are routed again; every other wire and global-route guide
 # is kept.
 #
@@ -54,10 +55,10 @@ proc read_probe {mode} {
     if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
-    if {[llength $line] != 4} {
+    if {[llength $line] != 5} {
       error "$file: line not understood: $line"
     }
-    dict set probe [lindex $line 0] [lrange $line 1 3]
+    dict set probe [lindex $line 0] [lrange $line 1 4]
   }
   close $handle
   if {[dict size $probe] == 0} {
@@ -177,7 +178,7 @@ foreach entry $endpoints {
       if {![dict exists $probes $mode $name]} {
         error "Routed ECO: $name is missing from the $mode probe"
       }
-      lassign [dict get $probes $mode $name] probe_setup probe_hold probe_launch
+      lassign [dict get $probes $mode $name] probe_setup probe_hold probe_launch probe_launch_hold
       if {$probe_launch ne "-"} {
         set launch [expr {min($launch, $probe_launch - $added_slow)}]
       }
@@ -230,6 +231,93 @@ puts $handle [join $summary \n]
 close $handle
 report_worst_slack -max
 report_worst_slack -min
+
+# Advance the launching register of each path that still misses setup by one tree level: its clock
+# pin moves from its leaf buffer's output to that buffer's input, where its setup has room for the
+# leaf's delay at the slow corner, the paths that it launches keep the hold margin less the leaf's
+# delay at the fast corner in every mode, and the pin stays within the clock's skew target. On R9's
+# block, over_age's capture pin had one buffer left below the skew bound (-0.030 ns routed, the
+# pin 0.06 ns later than estimated), while its launching register u_trigger_queue.now_bunch[2] had
+# 4.1 ns of setup on its own input behind a 0.144 ns leaf buffer.
+proc advance_launch {target hold_margin probes targets guard} {
+  set starts {}
+  foreach clock {clk_core clk_hit} {
+    set latest 0.0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      if {![string match u_occ_* [get_full_name $pin]]} {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      }
+    }
+    foreach path [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 20 \
+        -endpoint_path_count 1 -slack_max $target -corner slow] {
+      lappend starts [list $clock $latest [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  set advanced 0
+  set done [dict create]
+  foreach entry $starts {
+    lassign $entry clock latest start endpoint
+    set pin [get_pins -quiet $start]
+    if {$pin eq ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {$clock_pin eq "" || [string match u_occ_* $name] || [dict exists $done $name]} {
+      continue
+    }
+    dict set done $name 1
+    set leaf_net [get_nets -of_objects $clock_pin]
+    set leaf_out [get_pins -of_objects $leaf_net -filter "direction == output"]
+    set leaf [get_cells -of_objects $leaf_out]
+    if {![string match sg13g2_buf_* [get_property $leaf ref_name]]} {
+      puts "Routed ECO: $name left, its clock pin is not driven by a buffer"
+      continue
+    }
+    set leaf_in [get_pins -of_objects $leaf -filter "direction == input"]
+    set upper_net [get_nets -of_objects $leaf_in]
+    set slow [expr {[get_property $clock_pin arrival_max_rise] - [get_property $leaf_in arrival_max_rise]}]
+    set fast [expr {[get_property $clock_pin arrival_min_rise] - [get_property $leaf_in arrival_min_rise]}]
+    set inputs [data_inputs $cell]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set setup [worst_of $inputs slack_max]
+    set hold [worst_of $outputs slack_min]
+    foreach mode {shift capture} {
+      lassign [dict get $probes $mode $name] probe_setup probe_hold probe_launch probe_launch_hold
+      if {$probe_setup ne "-"} {
+        set setup [expr {min($setup, $probe_setup)}]
+      }
+      if {$probe_launch_hold ne "-"} {
+        set hold [expr {min($hold, $probe_launch_hold)}]
+      }
+    }
+    set arrival [expr {[get_property $clock_pin arrival_max_rise] - $slow}]
+    if {$setup - $slow < $target} {
+      puts [format "Routed ECO: %s left, input setup %.3f ns against a %.3f ns advance" $name $setup $slow]
+      continue
+    }
+    if {$hold - $fast < $hold_margin} {
+      puts [format "Routed ECO: %s left, launched hold %.3f ns against a %.3f ns advance" $name $hold $fast]
+      continue
+    }
+    if {$latest - $arrival > [lindex [dict get $targets $clock] 1] - $guard} {
+      puts [format "Routed ECO: %s left, clock pin at %.3f ns against the latest %.3f ns" $name $arrival $latest]
+      continue
+    }
+    set before [get_property [get_pins $endpoint] slack_max]
+    disconnect_pin $leaf_net $clock_pin
+    connect_pin $upper_net $clock_pin
+    incr advanced
+    puts [format "Routed ECO: %s (launching to %s, %.3f ns) moved from leaf %s to its input, %.3f ns earlier at the slow corner, %.3f ns at the fast; input setup %.3f ns, launched hold %.3f ns" \
+      $name $endpoint $before [get_full_name $leaf] $slow $fast $setup $hold]
+  }
+  puts "Routed ECO: $advanced launching registers advanced"
+  return $advanced
+}
+
+advance_launch $routed_setup_target $routed_hold_margin $probes $skew_clock_targets $skew_clock_guard
 
 # Repair what useful skew left on the extracted wires, where only the new nets are estimated: sizing
 # and buffering, registers left as they are, since a register's clock-to-output delay also times
