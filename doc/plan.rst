@@ -502,6 +502,7 @@ R3 with the 49 stacks added        0.04%        0.07%
 R5                                 \-           \-
 R9 sign-off, first ECO round       0.073%       0.118%
 R9 sign-off, second ECO round      0.074%       0.118%
+R9 sign-off, routed ECO stage      0.074%       0.118%
 ================================== ============ ============
 
 The second row is OpenROAD's own analysis of a copy of R3 (0.45 and
@@ -576,14 +577,18 @@ R5 first ECO round                  2.264 / 0.357     3.496 / 0.795
 R8 final                            2.383 / 0.379     3.313 / 0.706
 R9 routed and filled                2.180 / 0.338     2.697 / 0.398
 R9 first ECO round                  2.206 / 0.369     2.758 / 0.485
-R9 second ECO round (final)         2.181 / 0.338     2.770 / 0.432
+R9 second ECO round                 2.181 / 0.338     2.770 / 0.432
+R9 routed ECO stage (final)         2.181 / 0.338     2.811 / 0.472
 =================================== ================= =================
 
 R5's ``clk_core`` skew misses the 0.5 ns limit after its first ECO round,
 and R8's after its own. R9 keeps R8's trees but routes their long wires on
 TopMetal1 (resistance-aware global routing), which took ``clk_core``'s latest
 pin 0.69 ns earlier; its latest pin after the ECO rounds is a register behind
-two useful-skew buffers of the first round (``runs/r9_rebuild.rst``).
+two useful-skew buffers of the first round, and after the routed ECO stage
+``g_bank[4].u_match_bank.out_data[20]``, behind that stage's useful-skew
+buffer, which came out 0.06 ns later than the stage's estimate
+(``runs/r9_rebuild.rst``).
 
 Sizing
 ------

@@ -383,13 +383,112 @@ The new worst setup paths are ``u_trigger_queue.u_fifo.head_entry[28]``
 (0.01 ns) and ``g_bank[4].u_match_bank.out_data[16]`` (0.02 ns). The trial's
 database was not signed off, and ``shift`` and ``capture`` were not timed
 on it: the stage must go into the flow, and the block through sign-off,
-before these figures count. Unlike the full ECO's 200,000 violations above,
+before these figures count. At about 0.1 ns a buffer from 2.617 ns, its three
+buffers also put ``over_age``'s clock pin some 0.15 ns past ``clk_core``'s
+latest (2.770 ns), a skew of about 0.58 ns against the 0.5 ns target; the
+stage below bounds that. Unlike the full ECO's 200,000 violations above,
 this change (5 new cells, nothing moved) routed as cleanly as the scattered
 reroutes did.
 
 Excerpts of the finished block's reports (sign-off's verdict lines, ``make
 clock-check``, the flow's last timing report and the own checks) are in
 ``runs/r9_reports.txt``; the layout picture is ``runs/layout_r9_routed.png``.
+
+Routed ECO stage
+----------------
+
+The trial above became a flow stage, ``6_4_routed_eco`` (``flow/lib/routed_eco.tcl``),
+between the last ECO round and the final views. It reads the round's routed
+block with its extraction for both corners, and first reads, from a timing
+run of each of ``shift`` and ``capture`` on the same block
+(``flow/lib/mode_probe.tcl``), every register's setup and hold at its inputs
+and on the paths that it launches, since the stage itself times ``func``.
+It then:
+
+1. puts ``sg13g2_buf_2`` buffers on the clock pin of each register that
+   misses setup by less than 0.05 ns in its own clock, one at a time, each
+   judged by the delay that it adds at the pin (the slow corner's for setup
+   and skew, the fast corner's for hold in every mode), while the pin stays
+   0.05 ns inside the clock's skew and insertion targets measured from its
+   earliest pin;
+2. moves the clock pin of each register that launches a path still under
+   the target from its leaf buffer's output to that buffer's input (one
+   tree level earlier), where the register's own setup, the hold of the
+   paths that it launches in every mode and the skew target have room;
+3. sizes and buffers on the extracted wires (registers, buffer removal and
+   pin swaps left out), then repairs hold;
+4. legalizes the new and resized cells with every other cell locked, routes
+   only the changed nets (every other net's wires and global-route guides
+   kept), repairs antennas, fills and stops on any net without a wire.
+
+Each attempt ran on R9's second-round block (``6_3_eco``, in a copy of the
+build folder from the third row on, so that the earlier result stayed
+whole):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 24 20
+
+   * - Commit
+     - Stage as committed
+     - Estimate before routing
+     - Routed (own extraction)
+   * - 62cc8fd
+     - useful skew only, bounded by the clock's latest pin: one buffer on ``over_age``, none on ``out_data[20]``
+     - -0.121 ns
+     - -0.121 ns, 2 endpoints
+   * - 4b799ca, f4d5033, aea8334
+     - sizing first (with pin swaps, then without, then before any legalization), then skew
+     - OpenROAD stopped (signal 11 in ``grt::GlobalRouter::addDirtyNet``) at the first pin swap, then at the first resize
+     - \-
+   * - bae46b3, 9365d90
+     - skew, then sizing and buffering after a hold repair; then with every guide taken out
+     - stopped: RSZ-0074, buffer trees built from global routes
+     - \-
+   * - dc7df33
+     - skew, then sizing and buffering
+     - 0.021 ns
+     - **-0.030 ns**, 1 endpoint
+   * - d034d7c
+     - and critical sinks moved past buffer runs, each move timed with ``est::estimate_parasitic_net``
+     - every trial read worse (-0.34 to -0.56 ns); stopped before routing
+     - \-
+   * - 7c09b63
+     - the same moves, not timed (taken out again in 66967f7)
+     - 0.032 ns
+     - -0.040 ns
+   * - 9c6f1c4
+     - skew, launching registers advanced, sizing and buffering
+     - 0.087 ns
+     - **0.066 ns**
+
+Trials outside make on the same block found the causes. A resize as the
+session's first netlist change stopped OpenROAD, and did not after an
+``insert_buffer`` or a hold repair; after a hold repair, the resizer built
+its buffer trees from global routes (RSZ-0074), with the guides in the
+database or taken out. So the stage lets the resizer work only after a
+skew buffer has gone in, and stops with an error where none does. The
+first skew-only stage stopped ``over_age`` at one buffer because its pin
+then sat within 0.05 ns of ``clk_core``'s latest; the skew target bounds
+it instead. With the skew target as the bound, ``over_age``'s pin
+(2.723 ns after one buffer) still had no room for a second, and on the
+routed block of commit dc7df33 ``out_data[20]``'s pin came out at
+2.811 ns, 0.061 ns later than the stage's estimate, with ``clk_core`` skew
+at 0.4729 ns against the 0.5 ns target. Moving ``over_age``'s first gate
+ahead of the four ``sg13g2_buf_16`` behind ``now_bunch[2]`` read worse once
+routed. What closed it is the launch side: ``now_bunch[2]`` had 3.39 ns of
+setup on its own input and 0.437 ns of hold on the paths it launches, and
+one tree level earlier (0.147 ns at the slow corner) cost it neither.
+
+Commit 9c6f1c4's stage (10 threads, 14 minutes) advanced three launching
+registers (``u_trigger_queue.now_bunch[2]``,
+``g_bank[4].u_match_bank.read_pointer[22]`` and
+``g_hit_reset_copy[1].u_copy.copy``), put four skew buffers in, and its
+repair added 7 buffers; 26 nets were routed again, the router took them
+from 156 violations to 0, and no net was over the antenna ratio. On its own
+extraction: ``clk_core`` 0.066 ns (``now_bunch[0]`` to ``over_age``), hold
+0.112 ns at the fast corner in ``func``; the timing runs after it read
+``shift`` 3.36 ns and 0.10 ns, ``capture`` 0.07 ns and 0.11 ns.
 
 Keeping the routed wires in the ECO
 -----------------------------------

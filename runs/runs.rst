@@ -260,6 +260,26 @@ A dash marks a figure that was not measured at that stage.
      - 0
      - 1,361,083
      - ``r9_rebuild.rst``
+   * - R9, routed ECO
+     - 9c6f1c4
+     - GDS, the routed ECO stage after the second round
+     - 0.000/0
+     - 0.066/0
+     - 0.102
+     - 0
+     - 0
+     - 1,361,205
+     - ``r9_rebuild.rst``
+   * - R10
+     - 62cc8fd to 9c6f1c4
+     - detailed routing (paused, then resumed)
+     - 0.000/0
+     - -0.092/-0.09
+     - 0.062
+     - 0
+     - \-
+     - 1,328,963
+     - this table
 
 C1 ran the RTL of P1 and P2, from before the timing restructure, through
 every stage to learn what the later stages cost. Its timing is not a result
@@ -304,3 +324,22 @@ finished block and sign-off's hold at the fast corner; sign-off reads the
 same setup figures. Every other sign-off check that judges the block passes
 on it but ``record``: clock trees, electrical limits, hold, antennas, DRC,
 LVS and IR drop included.
+
+R9's routed ECO row is the same block carried one stage further: the routed
+ECO stage (``6_4_routed_eco``) of commit 9c6f1c4 on R9's second-round
+database, in a copy of R9's build folder (10 threads), then the final views
+and GDS. Its row gives the flow's report on the finished block; sign-off's
+own timing reads 0.066 ns and hold 0.102 ns (``shift``, fast corner). The
+stage's earlier forms, tried on the same database, are in
+``r9_rebuild.rst`` (section Routed ECO stage).
+
+R10 is a clean rebuild from synthesis at one commit's scripts (8 threads,
+started at commit 62cc8fd; the checkout moved to later commits that change
+only the routed ECO stage and its probe, which R10 had not reached). Its
+synthesis netlist is byte-identical to R9's and its placement, tree and
+global-route reports equal R9's, so R9's stages up to the global route
+repeat exactly at another thread count; its row gives the global-route
+stage's report (hold is the stage's own fast-corner figure). It was paused
+while R9's routed ECO stage ran and had not reached the ECO rounds when this
+record was written.
+

@@ -11,7 +11,8 @@
 # through single-strength cells with up to 0.59 ns of slew (an sg13g2_nand4_1, 0.65 ns), which
 # sizing on those wires can take. Useful skew alone cannot close both within the clock's 0.5 ns skew
 # target: a trial outside make that put three buffers on over_age's clock pin read +0.082 ns there
-# but moved the pin about 0.2 ns past clk_core's latest. The ECO's own useful-skew step judged hold
+# but, at about 0.1 ns a buffer from 2.617 ns, moved the pin some 0.15 ns past clk_core's latest
+# (2.770 ns), and the skew to about 0.58 ns. The ECO's own useful-skew step judged hold
 # room with the slow corner's buffer delay and skipped both; here each buffer is judged by the delay
 # that it adds at the clock pin, the slow corner's for setup and skew and the fast corner's for hold,
 # read before and after it goes in.
