@@ -490,6 +490,32 @@ extraction: ``clk_core`` 0.066 ns (``now_bunch[0]`` to ``over_age``), hold
 0.112 ns at the fast corner in ``func``; the timing runs after it read
 ``shift`` 3.36 ns and 0.10 ns, ``capture`` 0.07 ns and 0.11 ns.
 
+Sign-off on the finished block (``make finish`` and ``make views`` after the
+stage, then three runs of the ``signoff`` command from commit 000e741's tree
+on that build, 12 jobs): the full run gave SIGNOFF PASS (31 checks; frozen,
+levels and faults not applicable; DRC 3 of 3 decks in 49 minutes): setup
+0.066 ns in ``func`` and ``capture`` at the slow corner (2.028 ns typical,
+2.361 ns fast), 3.357 ns in ``shift``; hold 0.102 ns (``shift``, fast
+corner); IR drop 0.118% on VDD and 0.074% on VSS; 122.0 mW. A run of every
+check but DRC with ``--record`` wrote ``runs/signoff.csv``. The release run
+(``--release``) passed 30 checks and failed ``mutants``: at a release only
+the design's own bench counts, and it catches 25 of 30 mutants (83.3%, at
+least 85%). The five it misses are caught by the extra benches: 0
+(``match_bank``'s ``current_fix`` stuck at 1) by the coverage bench's
+SEC-DED test, 20 (``reset_stop``'s ``core_stopped`` never reset) by its
+``core_stop`` test, where 5 events go out again without a trigger, and 16,
+24 and 26 (the clock controllers) by the scan bench.
+
+``make clock-check`` passes every part: ``clk_core`` 2.8107 ns and 0.4723 ns,
+``clk_hit`` 2.1813 ns and 0.3383 ns, utilization 53.8% (81,735 cells,
+1,361,205 um2). The project's other own checks pass; ``scan-sim`` and its
+failing input first failed for a report that the copy of the build folder
+lacked (``reports/scan_chains.rpt``, written at global placement) and
+passed once it was copied from R9's. ``make views`` wrote the abstract and
+the six timing models now under ``views/``. Report excerpts are in
+``runs/r9_routed_eco_reports.txt``; the layout picture
+(``runs/layout_r9_routed.png``) is this block's.
+
 Keeping the routed wires in the ECO
 -----------------------------------
 
