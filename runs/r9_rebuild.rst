@@ -480,7 +480,8 @@ routed. What closed it is the launch side: ``now_bunch[2]`` had 3.39 ns of
 setup on its own input and 0.437 ns of hold on the paths it launches, and
 one tree level earlier (0.147 ns at the slow corner) cost it neither.
 
-Commit 9c6f1c4's stage (10 threads, 14 minutes) advanced three launching
+Commit 9c6f1c4's stage (10 threads, 14 minutes; commit 000e741 changes only
+a comment of its script) advanced three launching
 registers (``u_trigger_queue.now_bunch[2]``,
 ``g_bank[4].u_match_bank.read_pointer[22]`` and
 ``g_hit_reset_copy[1].u_copy.copy``), put four skew buffers in, and its
