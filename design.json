@@ -89,7 +89,8 @@
       "+test=reset_lengths +seed=1",
       "+test=reset_lengths +seed=2",
       "+test=hit_reset +seed=1",
-      "+test=flood"
+      "+test=flood",
+      "+test=core_stop"
     ]
   },
   "spec": "doc/interface.rst",

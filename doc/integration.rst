@@ -182,8 +182,8 @@ synchronizer. The bench run ``test=reset_lengths`` applies each reset at
 exactly its minimum, alone and together with the others.
 
 ``rst_hit_n`` needs ``clk_core`` running, because the stop comes from the
-``clk_core`` side. ``rst_core_n`` works with ``clk_core`` stopped (coverage
-bench run ``test=core_stop``). If ``clk_core`` can be stopped while you reset
+``clk_core`` side. ``rst_core_n`` works with ``clk_core`` stopped (bench run
+``test=core_stop``, and the coverage bench's run of the same name). If ``clk_core`` can be stopped while you reset
 the hit domain, assert ``rst_core_n`` with ``rst_hit_n``. At power-up, keep
 all three resets asserted until each clock has run for the minimum length of
 its reset, since the FIFO pointers are cleared only by this handshake.

@@ -109,6 +109,10 @@ class Case:
         self.word((0x21 << 24) | (ALIGN[align] << 4) | mask)
         self.word(offset_ps)
 
+    def core_clock(self, running):
+        """Stops clk_core just after a rising edge, or starts it again; clk_hit keeps running."""
+        self.word((0x22 << 24) | int(running))
+
     def link(self, mode, ready_per_256=256):
         self.word((0x30 << 24) | (min(ready_per_256, 255) << 8) | mode)
 
@@ -975,7 +979,52 @@ def flood():
     return case
 
 
-RUNS = [workload, orbit, stall, overflow, settings_run, reset_sweep, reset_lengths, hit_reset, flood]
+def core_stop():
+    """A core reset that asserts and releases while clk_core is stopped, with every staging FIFO and the trigger
+    queue empty at nonzero pointers. The clk_hit side of rst_core_n clears their write sides (Resets), so nothing
+    that passed them before the reset comes back when the clock and the core logic restart."""
+    case = Case("core_stop")
+    rng = random.Random(19)
+    settings = (4, -32, 64)
+    latency, offset, width = settings
+    phase = start(case, settings)
+
+    def round_of(first, triggers):
+        for trigger_index in range(triggers):
+            trigger = first + 60 * trigger_index
+            low = trigger - 4 * latency + offset
+            for bank in range(8):
+                channel = 4 * bank + (trigger_index + bank) % 4
+                hits_at(case, channel, [low + 10 + 3 * bank], rng)
+            phase.accept(case.cycle(trigger))
+
+    # five triggers, each with a hit in every bank, so that every pointer has moved
+    round_of(400, 5)
+    case.wait_events()
+
+    # clk_core stops, and its reset comes and goes while the clock is stopped
+    stop = 1200
+    case.wait_cycle(stop)
+    case.core_clock(False)
+    case.wait_ns(4 * HIT_PERIOD_NS)
+    case.reset_assert(RESET_CORE, "hit", 1000)
+    case.wait_ns(64 * HIT_PERIOD_NS)
+    case.reset_release(RESET_CORE, "hit", 1000)
+    case.wait_ns(8 * HIT_PERIOD_NS)
+    case.core_clock(True)
+    phase.core_resets.append((stop, stop + ns_cycles(80 * HIT_PERIOD_NS + 20 * CORE_PERIOD_NS) + 8))
+
+    # An event sent again from the old entries would come here, with no trigger.
+    case.wait_ns(5000)
+    case.check_counters(EVENTS_SENT=0, TRIGGERS_DROPPED=0, HITS_DROPPED_STAGING=0)
+
+    # The numbering keeps running through the core reset.
+    round_of(2400, 4)
+    common_end(case, TRIGGERS_ACCEPTED=9, TRIGGERS_DROPPED=0, HITS_DROPPED_STAGING=0, EVENTS_SENT="events")
+    return case
+
+
+RUNS = [workload, orbit, stall, overflow, settings_run, reset_sweep, reset_lengths, hit_reset, flood, core_stop]
 
 
 def write_files(folder):

@@ -657,6 +657,17 @@ module fretsaw_trm_tb;
             hresetn = 1'b1;
           index += 2;
         end
+        8'h22: begin
+          // clk_core stops just after a rising edge and rests low; clk_hit keeps running
+          if (!word[0])
+            @(posedge clk_core);
+          core_running = word[0];
+          if (word[0])
+            $display("clk_core starts at %0.1f ns", $realtime);
+          else
+            $display("clk_core stops at %0.1f ns", $realtime);
+          index++;
+        end
         8'h30: begin
           link_mode = int'(word[1:0]);
           ready_chance = int'(word[15:8]);
