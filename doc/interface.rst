@@ -54,7 +54,10 @@ Port                     Dir   Width Clock        Meaning
 
 ``tdc_lead[c]`` and ``tdc_fine[5c+4:5c]`` are read only in a cycle in which
 ``tdc_strobe[c]`` is high. Each ``clk_hit`` cycle in which a TTC input is high
-counts as one command of its kind.
+counts as one command of its kind. The TDC and TTC inputs are registered at
+each rising ``clk_hit`` edge, and the cycle in which an input register holds
+an input, as used below, is the cycle that follows that edge. ``hrdata`` is
+defined only in the data phase of a read and must be ignored otherwise.
 
 The block has one parameter:
 
@@ -94,6 +97,9 @@ n cycles steps the bunch count n times.
 ``ttc_bunch_reset`` clears only the 12-bit bunch identifier that the event
 header reports. The identifier counts bunches exactly as the bunch count does,
 reads 0 in the bunch after a registered bunch reset and wraps from 4,095 to 0.
+``rst_hit_n`` clears it with the coarse count, so it reads 0 in the first
+bunch after the reset. A bunch reset in the same cycle as a strobe makes the
+bunch that the strobe starts read 0.
 The strobe and both TTC resets act whether or not ``CONTROL.enable`` is set.
 
 Hits
@@ -119,7 +125,8 @@ Each channel pairs edges as follows:
 * A disabled channel (``CHANNEL_ENABLE``) or a disabled block (``CONTROL.enable``)
   ignores every edge. Disabling an open channel leaves its open edge to time
   out. Both enables reach ``clk_hit`` in the same settings exchange and act
-  from the same cycle.
+  from the same cycle. Hits already stored for a channel that is then
+  disabled are matched and sent as usual.
 
 Width 127 therefore means that the width saturated or the leading edge timed
 out. Hits of one channel reach the ring buffer in leading-time order.
@@ -149,9 +156,11 @@ counter.
 The FIFO drains at one word per ``clk_core`` cycle, and the write side sees a
 word leave about 8 ``clk_hit`` cycles after it was written, because the read
 pointer crosses back through a synchronizer. A bank that takes at most
-``STAGING_DEPTH`` hits in any 10 consecutive ``clk_hit`` cycles therefore
-never drops one at the FIFO. Denser bursts may lose hits, and every hit is
-then either delivered or counted.
+``STAGING_DEPTH`` hits, and at most 8, in any 10 consecutive ``clk_hit``
+cycles therefore never drops one at the FIFO. The limit of 8 holds for the
+deeper FIFOs too, because a bank that takes more than 8 hits in every 10
+cycles outruns the drain of 0.86 words per ``clk_hit`` cycle. Denser bursts
+may lose hits, and every hit is then either delivered or counted.
 
 A ring-buffer word is the hit and a 6-bit SEC-DED code, a (32,26) Hamming code
 with an overall parity bit (distance 4), as in the coded-word checking of
@@ -160,7 +169,7 @@ Design for Testability, section 15.6 (Application of Codes):
 ====== ===========================
 Bits   Field
 ====== ===========================
-31:26  check bits (Hamming 30:26, overall parity 31)
+31:26  check bits (Hamming bit k at 26+k, overall parity 31)
 25:0   hit
 ====== ===========================
 
@@ -180,7 +189,9 @@ hit for a channel whose 64 words are all unread is dropped and counted
 port may read. The drop sets the ring-overflow flag of the first event that the
 bank finishes two or more ``clk_core`` cycles after it. Because the end of a
 bank's search is not visible at the ports, a drop close to it can show in
-either of two neighbouring events.
+either of two neighbouring events. A bank finishes an event when it writes
+its end marker, the last entry that it passes to the derandomizer for a
+searched trigger, which carries the bank's flags.
 
 Triggers
 --------
@@ -223,7 +234,11 @@ into ``clk_core``, in whole bunches. For each trigger:
 1. Over age. If ``now - S`` (24 bits, unsigned) is 7,936 quarters (1,984
    bunches) or more, the trigger is sent as an empty event with the ``over
    age`` flag as soon as the derandomizer has room (rule 2), and no ring buffer
-   is read.
+   is read. A window that starts after ``now`` wraps in this difference and
+   is over age too, so keep ``WINDOW_OFFSET`` at least 8 quarters (the
+   trigger queue's delay) below ``4*LATENCY``. The
+   test is made in every cycle while the trigger waits, so a trigger can turn
+   over age during a long link stall.
 2. Wait. The search starts only when ``now - E`` (24 bits, signed) is at least
    64 quarters (16 bunches), and when the derandomizer has room for a full
    event of 96 hits. It has room while it collects fewer than two events and
@@ -252,9 +267,9 @@ into ``clk_core``, in whole bunches. For each trigger:
    the hit goes, but a double-bit error in it is counted and flagged only
    once, in the event of the search that first dropped it.
 
-While no search runs, the matcher removes the oldest hit of each channel when
-it is stale against the reference window start, or when it is 7,936 quarters
-or more older than ``now``. The reference window start is S of a trigger that
+While no search runs, the matcher's idle scan removes the oldest hit of each
+channel when it is stale against the reference window start, or when it is
+7,936 quarters or more older than ``now``. The reference window start is S of a trigger that
 waits for its search, or else that of a trigger accepted now, less 2 bunches.
 This keeps every stored hit within the exact range of the compare, also during
 a long link stall. A single-bit error found by this scan is corrected but not
@@ -263,11 +278,12 @@ counted. A word with a double-bit error is dropped, counted
 that the bank finishes.
 
 Settings (``LATENCY``, ``WINDOW_OFFSET``, ``WINDOW_WIDTH``) are taken by the
-matcher when it starts a trigger, so a search is never done with mixed
-settings. A change of latency or window reaches triggers started after it.
-The compare stays exact only while ``4*LATENCY - WINDOW_OFFSET + WINDOW_WIDTH``
-is below 7,900 quarters, and the queue wait of a trigger beyond that margin is
-handled by rule 1.
+matcher when it starts a trigger, so they never change during a search. A
+change of latency or window reaches triggers started after it. A trigger that
+finds the matcher idle is searched, and not sent over age, while
+``4*LATENCY - WINDOW_OFFSET + WINDOW_WIDTH`` is below 7,872 quarters (the age
+limit less the 64 quarters of rule 2). Larger settings, or a long wait in the
+queue, give over-age events by rule 1.
 
 Events and the link
 -------------------
@@ -294,18 +310,22 @@ by holding back one word. The error flags are:
 Bit   Flag          Set when
 ===== ============= ==============================================================
 0     hit limit     a channel had more than three hits in the window
-1     double error  a word with a double-bit error was dropped since the previous event
+1     double error  a word with a double-bit error was dropped since the bank's last end marker
 2     over age      the trigger was sent empty without a search (rule 1)
-3     ring overflow a hit was dropped at a full ring buffer since the previous event
+3     ring overflow a hit was dropped at a full ring buffer since the bank's last end marker
 4     hit reset     ``rst_hit_n`` asserted after the event started and before it closed
 5     trigger lost  the trigger queue dropped a trigger just before this one
 ===== ============= ==============================================================
 
 The hit limit, double error and ring overflow flags come from the banks' end
-markers, so an event closed by a hit reset carries none of them. An over-age
-event holds the header, a mask of 0 and the trailer, with word count 3.
+markers, so an event closed by a hit reset and an over-age event carry none
+of them. A double error or ring overflow flag that is pending at an over-age
+event goes out with the next searched event. Both fast resets clear pending
+flags. An over-age event holds the header, a mask of 0 and the trailer, with
+word count 3.
 Headers carry the triggers' own event numbers, so every trigger dropped at the
-queue or lost to a reset leaves a gap in the numbers.
+queue or lost to ``rst_core_n`` leaves a gap in the numbers. After
+``rst_hit_n`` the numbers start again at 0.
 
 Events leave in trigger order. A word moves when ``link_valid`` and
 ``link_ready`` are both high at a rising ``clk_core`` edge. ``link_valid``
@@ -387,10 +407,15 @@ its settings and returns a snapshot of its counters with the acknowledge, and
 ``hclk`` keeps the snapshot for reads. The transfer register changes only
 between exchanges, so a fast domain never takes a half-written setting. A
 write therefore reaches ``clk_hit`` and ``clk_core`` within two exchanges,
-about 250 ns, and a counter read is at most that old. An exchange takes three
-or four ``hclk`` cycles at the nominal clocks, one more when a synchronizer
-resolves late, and the four counters of a domain are copied in one cycle. A fast domain leaving reset gets the current
-settings in its first exchange.
+at most 200 ns after its data phase at the nominal clocks, and a counter read
+is at most that old. Writes in consecutive transfers can fall on either side
+of an exchange, so a domain may take the first of them one exchange before
+the others, and a trigger started in between uses the mixed settings. Change
+settings that must act together while ``CONTROL.enable`` is low and no
+trigger is queued. An exchange takes three or four ``hclk`` cycles at the
+nominal clocks, one more when a synchronizer resolves late, and the four
+counters of a domain are copied in one cycle. A fast domain leaving reset gets
+the current settings in its first exchange.
 
 Where requests meet
 -------------------
@@ -458,10 +483,12 @@ Reset            What it does
                  counters and the write sides of the staging FIFOs and the trigger queue. In
                  ``clk_core`` it clears, at a clock edge, the FIFOs' read sides, the ring-buffer
                  pointers, the matcher and its current trigger, because the stored hits belong to
-                 the old time base. An event already begun is closed with the ``hit reset`` flag
-                 and the hits collected so far, and the link keeps running. Events already closed
-                 are sent normally. Triggers still queued are lost without an event and without
-                 being counted. TDC and TTC inputs are ignored until the reset ends.
+                 the old time base. An event whose search has started is closed with the ``hit
+                 reset`` flag and the hits that the banks had passed on when the reset reached
+                 ``clk_core``, which can be any subset of its hits, and the link keeps running.
+                 Events already closed are sent normally. Triggers whose search has not started
+                 are lost without an event and without being counted. TDC and TTC inputs are
+                 ignored until the reset ends.
 ``rst_core_n``   Clears all ``clk_core`` logic: ring buffers, matcher, derandomizer, formatter and
                  the core counters. ``link_valid`` falls as the reset asserts, so an event being
                  sent ends without its trailer. In ``clk_hit`` it clears, at a clock edge, the write
@@ -479,7 +506,10 @@ pointer against an old read pointer. The write side trusts the stop only after
 it has itself been held for 10 ``clk_hit`` cycles, because a stop left over
 from a reset that has just ended must not clear a pointer that the read side
 is using again. Hits and triggers that arrive while ``clk_core``'s reset holds
-the FIFOs are dropped and counted as at a full FIFO.
+the FIFOs are dropped and counted as at a full FIFO. The hold ends a few
+``clk_hit`` cycles after ``clk_core``'s logic leaves reset, once the carried
+reset has crossed back. No register shows it, so allow 100 ns after that
+before you count on hits and accepts being kept.
 
 During a reset of ``clk_hit`` or ``clk_core`` logic, reads of that domain's
 counters return 0 with an OKAY response, and writes complete normally and are
@@ -493,8 +523,10 @@ Reset          Minimum length          Set by
 ``rst_hit_n``  16 ``clk_hit`` cycles   carried reset into ``clk_core`` (4 cycles), stop
                (100 ns)                acknowledged back (3 ``clk_hit`` cycles), pointer clear and
                                        its synchronization into ``clk_core`` (3 cycles), with margin
-``rst_core_n`` 16 ``clk_core`` cycles   the same handshake in the other direction
-               (116 ns)
+``rst_core_n`` 16 ``clk_core`` cycles  stop flag set without a clock, carried reset into
+               (116 ns)                ``clk_hit`` and the write sides' hold (3 ``clk_hit``
+                                       cycles), then 10 held ``clk_hit`` cycles, about 81 ns, so
+                                       it also holds with ``clk_core`` stopped
 ``hresetn``    2 ``hclk`` cycles       release synchronizer
 ============== ======================= ==========================================================
 
