@@ -30,8 +30,11 @@ set routed_hold_margin 0.1
 # clock targets, as scripts/clock_report.tcl checks them), measured from the clock's earliest pin.
 # The first buffer is taken at the delays below, each further one at the delay that the last one
 # added at the clock pin; a trial on run R9's finished block read about 0.095 ns per sg13g2_buf_2
-# at the slow corner, and a first run of this stage 0.110 to 0.114 ns.
-set skew_buffer sg13g2_buf_2
+# at the slow corner, and a first run of this stage 0.110 to 0.114 ns. The legalizer can put a
+# buffer tens of um from its register in the crowded box under g_bank[4]'s SRAM, where an
+# sg13g2_buf_2 gave run R10's block a clock pin slew of 168 ps at the typical corner (66 um away,
+# limit 150 ps), so the stage takes sg13g2_buf_4.
+set skew_buffer sg13g2_buf_4
 set skew_max_buffers 4
 set skew_buffer_slow 0.12
 set skew_buffer_fast 0.08
