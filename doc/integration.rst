@@ -96,26 +96,28 @@ Insertion and skew are measured at the slow corner on the extracted wires,
 from each clock port through its OCC to every register and SRAM clock pin
 (``make clock-check``). The IR drop is static, from sign-off, with the
 supplies ideal at the block's TopMetal1 pins. All figures are those of run
-R9's finished block after its routed ECO stage (``runs/r9_rebuild.rst``),
-the newest finished block.
+R10's finished block, the clean rebuild at one commit
+(``runs/r10_rebuild.rst``).
 
 ========================== ========= ======= ==========================
 Clock/rail                 Figure    Limit   Run
 ========================== ========= ======= ==========================
-``clk_hit`` insertion      2.181 ns  2.7 ns  R9, ``make clock-check``
-``clk_hit`` skew           0.338 ns  0.5 ns  R9, ``make clock-check``
-``clk_core`` insertion     2.811 ns  3.5 ns  R9, ``make clock-check``
-``clk_core`` skew          0.472 ns  0.5 ns  R9, ``make clock-check``
-VDD drop                   0.118%    3%      R9, ``signoff``
-VSS drop                   0.074%    3%      R9, ``signoff``
+``clk_hit`` insertion      2.186 ns  2.7 ns  R10, ``make clock-check``
+``clk_hit`` skew           0.345 ns  0.5 ns  R10, ``make clock-check``
+``clk_core`` insertion     2.930 ns  3.5 ns  R10, ``make clock-check``
+``clk_core`` skew          0.592 ns  0.5 ns  R10, ``make clock-check``, missed
+VDD drop                   0.118%    3%      R10, ``signoff``
+VSS drop                   0.074%    3%      R10, ``signoff``
 ========================== ========= ======= ==========================
 
-``clk_core`` reaches its registers and SRAMs between 2.338 and 2.811 ns; the
-latest pin is ``g_bank[4].u_match_bank.out_data[20]``, behind a useful-skew
-buffer of the routed ECO stage, and three launching registers
-(``u_trigger_queue.now_bunch[2]``, ``g_bank[4].u_match_bank.read_pointer[22]``,
-``g_hit_reset_copy[1].u_copy.copy``) take their clock one tree level ahead of
-their leaf. ``clk_hit`` reaches its registers between 1.843 and 2.181 ns. The
+``clk_core`` reaches its registers and SRAMs between 2.338 and 2.930 ns. The
+latest pin is ``g_bank[4].u_match_bank.queue_entry[36]``, behind a
+useful-skew buffer of the routed ECO stage placed 66 um away, and 11
+registers of ``g_bank[4]``'s matcher and ``u_match_control.over_age`` take
+their clock through such a buffer. The skew misses the specification's
+0.5 ns, so allow for 0.592 ns between this block's ``clk_core`` pins until
+the routed ECO stage is mended. ``clk_hit`` reaches its registers between
+1.841 and 2.186 ns. The
 block takes 1.42 mV of drop on VDD and 0.89 mV on VSS at 1.2 V; the chip's
 grid adds its own.
 

@@ -503,6 +503,7 @@ R5                                 \-           \-
 R9 sign-off, first ECO round       0.073%       0.118%
 R9 sign-off, second ECO round      0.074%       0.118%
 R9 sign-off, routed ECO stage      0.074%       0.118%
+R10 sign-off, finished block       0.074%       0.118%
 ================================== ============ ============
 
 The second row is OpenROAD's own analysis of a copy of R3 (0.45 and
@@ -578,7 +579,8 @@ R8 final                            2.383 / 0.379     3.313 / 0.706
 R9 routed and filled                2.180 / 0.338     2.697 / 0.398
 R9 first ECO round                  2.206 / 0.369     2.758 / 0.485
 R9 second ECO round                 2.181 / 0.338     2.770 / 0.432
-R9 routed ECO stage (final)         2.181 / 0.338     2.811 / 0.472
+R9 routed ECO stage                 2.181 / 0.338     2.811 / 0.472
+R10 routed ECO stage (final)        2.186 / 0.345     2.930 / 0.592
 =================================== ================= =================
 
 R5's ``clk_core`` skew misses the 0.5 ns limit after its first ECO round,
@@ -588,7 +590,10 @@ pin 0.69 ns earlier; its latest pin after the ECO rounds is a register behind
 two useful-skew buffers of the first round, and after the routed ECO stage
 ``g_bank[4].u_match_bank.out_data[20]``, behind that stage's useful-skew
 buffer, which came out 0.06 ns later than the stage's estimate
-(``runs/r9_rebuild.rst``).
+(``runs/r9_rebuild.rst``). R10, the clean rebuild, misses the skew limit: its
+routed ECO stage put an ``sg13g2_buf_4`` 66 um from
+``g_bank[4].u_match_bank.queue_entry[36]``, which adds about 0.27 ns where the
+stage had judged 0.138 ns before legalization (``runs/r10_rebuild.rst``).
 
 Sizing
 ------

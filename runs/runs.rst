@@ -271,15 +271,15 @@ A dash marks a figure that was not measured at that stage.
      - 1,361,205
      - ``r9_rebuild.rst``
    * - R10
-     - 62cc8fd to 9c6f1c4
-     - detailed routing (paused, then resumed)
+     - 7fda82a
+     - GDS, two ECO rounds and the routed ECO stage, one commit's scripts
      - 0.000/0
-     - -0.092/-0.09
-     - 0.062
+     - 0.056/0
+     - 0.106
      - 0
-     - \-
-     - 1,328,963
-     - this table
+     - 0
+     - 1,361,232
+     - ``r10_rebuild.rst``
 
 C1 ran the RTL of P1 and P2, from before the timing restructure, through
 every stage to learn what the later stages cost. Its timing is not a result
@@ -333,13 +333,14 @@ own timing reads 0.066 ns and hold 0.102 ns (``shift``, fast corner). The
 stage's earlier forms, tried on the same database, are in
 ``r9_rebuild.rst`` (section Routed ECO stage).
 
-R10 is a clean rebuild from synthesis at one commit's scripts (8 threads,
-started at commit 62cc8fd; the checkout moved to later commits that change
-only the routed ECO stage and its probe, which R10 had not reached). Its
-synthesis netlist is byte-identical to R9's and its placement, tree and
-global-route reports equal R9's, so R9's stages up to the global route
-repeat exactly at another thread count; its row gives the global-route
-stage's report (hold is the stage's own fast-corner figure). It was paused
-while R9's routed ECO stage ran and had not reached the ECO rounds when this
-record was written.
-
+R10 is the clean rebuild at one commit's scripts (``r10_rebuild.rst``):
+synthesis to detailed routing at 8 threads, the rest at 12. Its synthesis
+netlist and its detailed routing are byte-identical to R9's, so R9's
+antenna rounds and fill, whose inputs had not changed, stand for its own.
+Both of its ECO rounds ran the committed script: -0.016 ns after the first
+and -0.042 ns after the second (R9: -0.222 and -0.203 ns). Its routed ECO
+stage with commit 7fda82a's ``sg13g2_buf_4`` skew buffers gave 0.056 ns on
+the stage's own extraction; its row gives that report and the stage's own
+fast-corner hold. Sign-off passes on it at commit 294c8f5 (``make signoff``
+and the release run), and the project's clock check reads ``clk_core`` skew
+0.592 ns against 0.5 ns, so release 1.0 is not made.
