@@ -30,11 +30,18 @@ set routed_hold_margin 0.1
 # clock targets, as scripts/clock_report.tcl checks them), measured from the clock's earliest pin.
 # The first buffer is taken at the delays below, each further one at the delay that the last one
 # added at the clock pin; a trial on run R9's finished block read about 0.095 ns per sg13g2_buf_2
-# at the slow corner, and a first run of this stage 0.110 to 0.114 ns. The legalizer can put a
-# buffer tens of um from its register in the crowded box under g_bank[4]'s SRAM, where an
-# sg13g2_buf_2 gave run R10's block a clock pin slew of 168 ps at the typical corner (66 um away,
-# limit 150 ps), so the stage takes sg13g2_buf_4.
-set skew_buffer sg13g2_buf_4
+# at the slow corner, and a first run of this stage 0.110 to 0.114 ns.
+#
+# Each buffer is placed by the stage itself, in the nearest free row gap within reach of its
+# register, and timed there before the next step. The rows around g_bank[4]'s matcher, in the box
+# under its SRAM, keep gaps of 0.48 to 1.92 um (read from run R10's fillers before the stage), so
+# that the legalizer put run R10's sg13g2_buf_4 buffers 7 to 75 um from their registers; the
+# router then took up to 84 fF of wire for a 53 um net (queue_entry[36], whose clock pin came
+# 0.27 ns later where the stage had judged 0.138 ns before legalization, and clk_core's skew to
+# 0.5918 ns against 0.5 ns). The largest of these buffers that fits a gap within reach goes in;
+# a register with no gap within reach gets none.
+set skew_buffers {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set skew_buffer_reach 12.0
 set skew_max_buffers 4
 set skew_buffer_slow 0.12
 set skew_buffer_fast 0.08
@@ -114,6 +121,139 @@ proc earliest_arrival {clock} {
   return $earliest
 }
 
+# Nearest free place for a cell of the given master within reach (um) of a point: a gap in a
+# standard-cell row that no placed cell, hard placement blockage or fence of another group covers,
+# on the row's site grid. A cell of a fence's group stays inside that fence. Returns
+# {x y orient distance} in database units, or an empty list.
+proc free_place {master x y reach group} {
+  set dbu [ord::microns_to_dbu $reach]
+  set width [$master getWidth]
+  set x0 [expr {$x - $dbu}]
+  set x1 [expr {$x + $dbu}]
+  set y0 [expr {$y - $dbu}]
+  set y1 [expr {$y + $dbu}]
+  set taken {}
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$::block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set inside {}
+  foreach region [$::block getRegions] {
+    set member [expr {$group ne "NULL" && [lsearch -exact [lmap g [$region getGroups] {$g getName}] [$group getName]] >= 0}]
+    foreach box [$region getBoundaries] {
+      set fence [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$member} {
+        lappend inside $fence
+      } elseif {[llength [$region getGroups]]} {
+        lappend taken $fence
+      }
+    }
+  }
+  set best {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set ry [$box yMin]
+    set rtop [$box yMax]
+    if {$rtop <= $y0 || $ry >= $y1} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set origin [$box xMin]
+    # Free spans of the row: its extent less every cell and fence that overlaps it
+    set spans [list [list [$box xMin] [$box xMax]]]
+    foreach t $taken {
+      lassign $t tx0 ty0 tx1 ty1
+      if {$ty1 <= $ry || $ty0 >= $rtop} {
+        continue
+      }
+      set next {}
+      foreach span $spans {
+        lassign $span a b
+        if {$tx1 <= $a || $tx0 >= $b} {
+          lappend next $span
+          continue
+        }
+        if {$tx0 > $a} {
+          lappend next [list $a $tx0]
+        }
+        if {$tx1 < $b} {
+          lappend next [list $tx1 $b]
+        }
+      }
+      set spans $next
+    }
+    foreach span $spans {
+      lassign $span a b
+      # First and last site-aligned positions in the span
+      set first [expr {$origin + (($a - $origin + $site - 1) / $site) * $site}]
+      set last [expr {$origin + (($b - $width - $origin) / $site) * $site}]
+      if {$last < $first} {
+        continue
+      }
+      set want [expr {$origin + (($x - $width / 2 - $origin) / $site) * $site}]
+      set px [expr {min(max($want, $first), $last)}]
+      if {[llength $inside]} {
+        set ok 0
+        foreach f $inside {
+          lassign $f fx0 fy0 fx1 fy1
+          if {$px >= $fx0 && $px + $width <= $fx1 && $ry >= $fy0 && $rtop <= $fy1} {
+            set ok 1
+          }
+        }
+        if {!$ok} {
+          continue
+        }
+      }
+      set distance [expr {abs($px + $width / 2 - $x) + abs(($ry + $rtop) / 2 - $y)}]
+      if {$distance <= $dbu && ([llength $best] == 0 || $distance < [lindex $best 3])} {
+        set best [list $px $ry [$row getOrient] $distance]
+      }
+    }
+  }
+  return $best
+}
+
+# Choose the largest skew buffer that has a free place within reach of a clock pin
+proc skew_place {clock_pin masters reach} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach name $masters {
+    set master [[ord::get_db] findMaster $name]
+    set place [free_place $master $x $y $reach [$inst getGroup]]
+    if {[llength $place]} {
+      return [list $name {*}$place]
+    }
+  }
+  return {}
+}
+
+# Put a new buffer at its chosen place, join its register's fence group, and estimate the two nets
+# that it touches again there
+proc place_skew_buffer {buffer place group} {
+  lassign $place master x y orient
+  set inst [sta::sta_to_db_inst [get_cells $buffer]]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
+  foreach pin [list $buffer/A $buffer/X] {
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins $pin]]
+  }
+  sta::delays_invalid
+}
+
 set snapshot [eco_snapshot]
 
 # Note every net's global-route guides and take them out of the database; the unchanged nets get
@@ -139,6 +279,8 @@ puts "Routed ECO: [llength $endpoints] endpoints under $routed_setup_target ns o
 
 set count 0
 set skewed 0
+set skew_cells {}
+set skew_registers {}
 set done [dict create]
 set summary {}
 foreach entry $endpoints {
@@ -164,6 +306,7 @@ foreach entry $endpoints {
   set slow_step $skew_buffer_slow
   set fast_step $skew_buffer_fast
   set buffers 0
+  set placed {}
   set reason "setup met"
   while {1} {
     set setup [worst_of $inputs slack_max]
@@ -203,12 +346,22 @@ foreach entry $endpoints {
       set reason [format "clock pin at %.3f ns, bound %.3f ns" $arrival $bound($clock)]
       break
     }
+    set place [skew_place $clock_pin $skew_buffers $skew_buffer_reach]
+    if {![llength $place]} {
+      set reason "no free place within $skew_buffer_reach um"
+      break
+    }
     set early [get_property $clock_pin arrival_min_rise]
     incr count
     incr buffers
-    insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins $clock_name] \
+    insert_buffer -buffer_cell [lindex $place 0] -load_pins [get_pins $clock_name] \
       -buffer_name routed_eco_skew_$count -net_name routed_eco_skew_${count}_net
     set clock_pin [get_pins $clock_name]
+    set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] \
+      -filter "direction == output"]]]
+    place_skew_buffer $buffer $place [[sta::sta_to_db_inst $cell] getGroup]
+    lappend skew_cells $buffer
+    lappend placed [format "%s %s %.1f um" $buffer [lindex $place 0] [ord::dbu_to_microns [lindex $place 4]]]
     set slow_step [expr {[get_property $clock_pin arrival_max_rise] - $arrival}]
     set fast_step [expr {[get_property $clock_pin arrival_min_rise] - $early}]
     set added_slow [expr {$added_slow + $slow_step}]
@@ -216,9 +369,11 @@ foreach entry $endpoints {
   }
   if {$buffers} {
     incr skewed
+    lappend skew_registers $clock $clock_name
   }
-  set line [format "%s (%s): setup %.3f -> %.3f ns, %d buffers, %.3f ns slow, %.3f ns fast; stopped: %s" \
-    $name $clock $start_setup [worst_of $inputs slack_max] $buffers $added_slow $added_fast $reason]
+  set line [format "%s (%s): setup %.3f -> %.3f ns, %d buffers, %.3f ns slow, %.3f ns fast; stopped: %s%s" \
+    $name $clock $start_setup [worst_of $inputs slack_max] $buffers $added_slow $added_fast $reason \
+    [expr {[llength $placed] ? "; [join $placed {, }] from the register" : ""}]]
   puts "Routed ECO: $line"
   lappend summary $line
 }
@@ -330,20 +485,35 @@ advance_launch $routed_setup_target $routed_hold_margin $probes $skew_clock_targ
 # one stopped OpenROAD on R9's block (signal 11 in the global router's dirty-net note). A trial of
 # this order on R9's block, outside make and without the scaled estimate, read +0.054 ns with 3
 # cells resized and 3 buffers added.
+# The skew buffers keep their size and place through both repairs.
 set registers [all_registers -cells]
 set_dont_touch $registers
+set_dont_touch [get_cells $skew_cells]
 repair_timing -setup -setup_margin $routed_setup_target -max_passes $repair_passes -skip_buffer_removal \
   -skip_pin_swap
 unset_dont_touch $registers
 repair_timing -hold -hold_margin $routed_hold_margin
+unset_dont_touch [get_cells $skew_cells]
 report_worst_slack -max
 report_worst_slack -min
 
 # Legalize the new and resized cells with every other cell locked, and route only the changed nets.
 # A global route in a new session routes every net without a wire and writes guides for all: put
 # every other net's own guides back, so that the detailed router keeps their wires as they are.
+# The skew buffers stand where the stage put them and timed them
 join_regions
+set held {}
+foreach buffer $skew_cells {
+  set inst [sta::sta_to_db_inst [get_cells $buffer]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 eco_legalize $snapshot
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 set changed [eco_changed_nets $snapshot]
 eco_unroute $changed
@@ -371,3 +541,28 @@ save_stage $eco_output
 write_corner_parasitics $eco_output
 read_corner_parasitics $eco_output
 report_stage $eco_output
+
+# Each skewed register's clock pin on the extracted wires, against the clock's skew target from its
+# earliest pin and its insertion target. The stage fails past either, and keeps its database
+# under another name, so that no later stage takes it.
+set late {}
+set lines {}
+foreach {clock pin_name} $skew_registers {
+  lassign [dict get $skew_clock_targets $clock] insertion skew
+  set earliest [earliest_arrival $clock]
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  set line [format "%s (%s): clock pin %.4f ns, earliest %.4f ns, skew %.4f ns (target %.1f), insertion target %.1f ns" \
+    $pin_name $clock $arrival $earliest [expr {$arrival - $earliest}] $skew $insertion]
+  puts "Routed ECO: $line"
+  lappend lines $line
+  if {$arrival - $earliest > $skew || $arrival > $insertion} {
+    lappend late $pin_name
+  }
+}
+set handle [open $::reports/${eco_output}_skew_routed.txt w]
+puts $handle [join $lines \n]
+close $handle
+if {[llength $late]} {
+  file rename -force $::results/$eco_output.odb $::results/${eco_output}_late.odb
+  error "Routed ECO: [llength $late] skewed clock pins pass their clock's target on the routed wires: $late"
+}
