@@ -580,7 +580,8 @@ R9 routed and filled                2.180 / 0.338     2.697 / 0.398
 R9 first ECO round                  2.206 / 0.369     2.758 / 0.485
 R9 second ECO round                 2.181 / 0.338     2.770 / 0.432
 R9 routed ECO stage                 2.181 / 0.338     2.811 / 0.472
-R10 routed ECO stage (final)        2.186 / 0.345     2.930 / 0.592
+R10 routed ECO stage, 7fda82a       2.186 / 0.345     2.930 / 0.592
+R10 final, routed ECO 59541a8       2.186 / 0.345     2.785 / 0.447
 =================================== ================= =================
 
 R5's ``clk_core`` skew misses the 0.5 ns limit after its first ECO round,
@@ -590,10 +591,16 @@ pin 0.69 ns earlier; its latest pin after the ECO rounds is a register behind
 two useful-skew buffers of the first round, and after the routed ECO stage
 ``g_bank[4].u_match_bank.out_data[20]``, behind that stage's useful-skew
 buffer, which came out 0.06 ns later than the stage's estimate
-(``runs/r9_rebuild.rst``). R10, the clean rebuild, misses the skew limit: its
-routed ECO stage put an ``sg13g2_buf_4`` 66 um from
-``g_bank[4].u_match_bank.queue_entry[36]``, which adds about 0.27 ns where the
-stage had judged 0.138 ns before legalization (``runs/r10_rebuild.rst``).
+(``runs/r9_rebuild.rst``). R10, the clean rebuild, first missed the skew
+limit: its routed ECO stage of commit 7fda82a left the legalizer to place
+each useful-skew buffer, which put an ``sg13g2_buf_4`` 66 um from
+``g_bank[4].u_match_bank.queue_entry[36]``, where it added about 0.27 ns
+against the stage's 0.138 ns before legalization. The stage of commit
+59541a8 places each buffer itself in a free row gap within 12 um of its
+register and times it there; on the same database it put four buffers 5.5
+to 9.5 um from their registers, and ``clk_core``'s latest pin is
+``queue_entry[78]`` behind one of them, at 2.785 ns
+(``runs/r10_rebuild.rst``).
 
 Sizing
 ------
