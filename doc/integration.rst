@@ -110,14 +110,12 @@ VDD drop                   0.118%    3%      R10, ``signoff``
 VSS drop                   0.074%    3%      R10, ``signoff``
 ========================== ========= ======= ==========================
 
-``clk_core`` reaches its registers and SRAMs between 2.338 and 2.930 ns. The
-latest pin is ``g_bank[4].u_match_bank.queue_entry[36]``, behind a
-useful-skew buffer of the routed ECO stage placed 66 um away, and 11
+``clk_core`` reaches its registers and SRAMs between 2.338 and 2.785 ns, a
+skew of 0.447 ns. The latest pin is ``g_bank[4].u_match_bank.queue_entry[78]``,
+behind a useful-skew buffer of the routed ECO stage 7.9 um away; three
 registers of ``g_bank[4]``'s matcher and ``u_match_control.over_age`` take
-their clock through such a buffer. The skew misses the specification's
-0.5 ns, so allow for 0.592 ns between this block's ``clk_core`` pins until
-the routed ECO stage is mended. ``clk_hit`` reaches its registers between
-1.841 and 2.186 ns. The
+their clock through such a buffer. ``clk_hit`` reaches its registers between
+1.840 and 2.186 ns. The
 block takes 1.42 mV of drop on VDD and 0.89 mV on VSS at 1.2 V; the chip's
 grid adds its own.
 

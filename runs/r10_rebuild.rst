@@ -113,7 +113,8 @@ Mutants                         30 of 30, and 18 of 20 in control logic
 =============================== ==================================================
 
 The views were written beside it (``make views``, 4 threads) and committed
-with the new ``runs/signoff.csv`` as commit 294c8f5, the release commit;
+with the new ``runs/signoff.csv`` as commit 294c8f5, then the release
+candidate;
 the pin table read from the new abstract is unchanged. From a clean
 worktree at that commit, on R10's build:
 
@@ -152,13 +153,110 @@ worktree at that commit, on R10's build:
   lost reset of ``u_reset_stop.core_stopped`` since commit 5f307d9 (bench
   run ``test=core_stop``), which R9's release run missed at 25 of 30.
 
-Next
-----
+Routed ECO stage with placed skew buffers (commit 59541a8)
+----------------------------------------------------------
 
-The stage must time each skew buffer again after it is legalized, and
-take out a buffer whose clock pin then lies past the skew bound, before it
-routes. Until then the miss stands in ``signoff/pending``.
+Cause. The stage of commit 7fda82a timed each skew buffer where
+``insert_buffer`` put it, on its register, and left its place to the
+legalizer. The rows in the box under ``g_bank[4]``'s SRAM keep gaps of 0.48
+to 1.92 um (read from the second round's fillers around
+``queue_entry[36]``, ``[67]`` and ``[78]``), so the legalizer, with every
+other cell locked, put the 11 buffers 7 to 75 um from their registers
+(read from the finished database). On the routed block the net from the
+buffer to ``queue_entry[36]``'s clock pin, 66 um from it, carried 83.5 fF
+of wire, that to ``queue_entry[67]`` (73 um) 35.1 fF. Estimating the moved buffer's
+two nets again at its legal place (``est::estimate_parasitic_net``, then
+``sta::delays_invalid``, outside make on the second round's database) gave
+2.813 ns at ``queue_entry[36]``'s clock pin against the routed 2.930 ns, so
+a check after legalization alone would still have passed it: the router's
+detour in that box comes on top.
 
-What was not run: R10's own antenna rounds and fill (R9's databases stand
-for them, above), and a second clean rebuild to show that the ECO rounds
-repeat exactly.
+Fix. The stage finds, for each buffer, the nearest free row gap within
+12 um of its register (no cell, hard blockage or other group's fence
+over it, on the row's site grid) for ``sg13g2_buf_4``, ``_2`` or ``_1``,
+the largest that fits; places the buffer there, estimates its two nets
+again and times it before the next step; a register with no gap in reach
+gets no buffer. The buffers keep their size and place through the repair
+and are locked during legalization. After routing, the stage reads each
+skewed register's clock pin on its own extraction and fails if one passes
+its clock's skew or insertion target. Within 12 um only 4 of the 11
+registers had room (read outside make on the same database: at 30 um,
+9 of the 10 ``queue_entry`` registers had room, most of them for an
+``sg13g2_buf_1`` alone, 20 to 27 um away).
+
+The stage ran at 12 threads on R10's second-round database (12 minutes):
+
+========================================= ===================================
+Register (setup before)                   Outcome
+========================================= ===================================
+``queue_entry[78]`` (-0.042 ns)           ``sg13g2_buf_1`` 7.9 um away, +0.114 ns
+``queue_entry[80]`` (0.016 ns)            ``sg13g2_buf_4`` 6.4 um away, +0.143 ns
+``queue_entry[73]`` (0.027 ns)            ``sg13g2_buf_2`` 9.5 um away, +0.123 ns
+``u_match_control.over_age`` (0.042 ns)   ``sg13g2_buf_2`` 5.5 um away, +0.109 ns
+``queue_entry[67]`` (-0.007 ns)           no gap; its launching register
+                                          ``read_word[13]`` advanced one tree
+                                          level (0.147 ns earlier)
+``queue_entry[77]`` (0.024 ns)            no gap; ``reference_start[0]``
+                                          advanced (0.157 ns earlier)
+``queue_entry[98]``, ``[20]``, ``[96]``,  no gap, slack kept
+``[36]``, ``[70]`` (0.005 to 0.045 ns)
+========================================= ===================================
+
+The repair then added one buffer and resized one cell, 17 nets were routed
+again (0 violations, 0 nets over the antenna ratio), and the stage read
+0.060 ns at the slow corner and 0.104 ns of hold at the fast. On the
+extracted wires the skewed clock pins lie at 2.688 to 2.785 ns, the
+earliest ``clk_core`` pin at 2.338 ns.
+
+Sign-off at the release commit
+------------------------------
+
+The views were written beside the recording run (27 checks passed:
+setup 0.0599 ns, hold 0.1037 ns, 122.01 mW; ``runs/signoff.csv``) and
+committed with it as commit fe960d1, the release commit; the pin table read
+from the new abstract is unchanged. Then, side by side on R10's build:
+
+* ``make signoff THREADS=8 ECO_ROUNDS=2`` from a clean worktree at fe960d1,
+  whose make found every stage up to date: the ``signoff`` run gave SIGNOFF
+  PASS (30 checks; frozen, levels and faults not applicable, lock not
+  applicable since that worktree has no copy of the locked files beside
+  it; DRC 3 of 3 decks in 50 minutes). Every own check passed:
+  ``clock-check`` (``clk_hit`` 2.1855 ns and 0.3450 ns, ``clk_core``
+  2.7847 ns and 0.4468 ns, utilization 53.8%), ``clock-check-fault``,
+  ``scan-sim`` and its failing input, the OCC simulations on the RTL, the
+  netlist and with routed delays and their failing inputs,
+  ``crossings-table``, ``fifo-race``, ``xprop``, ``latency`` (51.79 ns on
+  the RTL, limit 70 ns), ``latency-netlist`` (51.93 ns on the final
+  netlist), ``views``, ``views-fault`` and ``pin-table-fault``; make ended
+  with status 0.
+* the release run (``signoff run signoff/fretsaw_trm.toml --release``, 6
+  jobs) from a clean checkout at fe960d1 with the locked files beside it:
+  SIGNOFF PASS, 31 checks, lock included; frozen, levels and faults not
+  applicable. At a release the DRC check ran the kit's main deck alone (590
+  rules; the SRAMs as black boxes, density not checked), and only the
+  design's own bench counts: 98.4% of lines and 97.7% of branches, 26 of 30
+  mutants (86.7%, at least 85%) and 16 of 20 in control logic (80%, at
+  least 70%).
+
+=============================== ==================================================
+Figure (sign-off)               R10 at fe960d1
+=============================== ==================================================
+Setup, ``func`` and ``capture`` 0.0599 ns (``u_match_control.window_start[0]`` to
+                                ``g_bank[4].u_match_bank.reference_end[13]``)
+Setup, typical / fast corner    1.810 ns / 2.281 ns (``func``), 2.358 ns (``capture``)
+Setup, ``shift``                3.412 ns
+Hold                            0.1037 ns at the fast corner in every mode
+                                (``u_derandomizer.info_entry[51]`` to
+                                ``u_match_control.event_info[16]``'s scan input)
+Clock pin slew, typical         65.5 ps (limit 150)
+IR drop, VDD / VSS              0.118% / 0.074%
+Power, workload                 122.0 mW at the typical corner
+Cells                           61,164 after synthesis, 81,682 placed
+Routing                         0 violations, 4.75 m of wire, 52 mm on TopMetal1
+=============================== ==================================================
+
+Not run
+-------
+
+R10's own antenna rounds and fill (R9's databases stand for them, above),
+and a second clean rebuild to show that the ECO rounds repeat exactly.

@@ -280,6 +280,16 @@ A dash marks a figure that was not measured at that stage.
      - 0
      - 1,361,232
      - ``r10_rebuild.rst``
+   * - R10, placed skew buffers
+     - 59541a8
+     - GDS, R10's second round with the routed ECO stage that places its skew buffers
+     - 0.000/0
+     - 0.060/0
+     - 0.104
+     - 0
+     - 0
+     - 1,361,123
+     - ``r10_rebuild.rst``
 
 C1 ran the RTL of P1 and P2, from before the timing restructure, through
 every stage to learn what the later stages cost. Its timing is not a result
@@ -343,4 +353,13 @@ stage with commit 7fda82a's ``sg13g2_buf_4`` skew buffers gave 0.056 ns on
 the stage's own extraction; its row gives that report and the stage's own
 fast-corner hold. Sign-off passes on it at commit 294c8f5 (``make signoff``
 and the release run), and the project's clock check reads ``clk_core`` skew
-0.592 ns against 0.5 ns, so release 1.0 is not made.
+0.592 ns against 0.5 ns, so release 1.0 was not made there.
+
+R10's second routed ECO row runs the stage of commit 59541a8 on the same
+second-round database: it places each useful-skew buffer in a free row gap
+within 12 um of its register and times it there, so 4 of the 11 registers
+got one (5.5 to 9.5 um away) and two launching registers were advanced;
+0.060 ns and 0.104 ns of hold on the stage's own extraction. Its finished
+block is release 1.0 (commit fe960d1): ``make signoff`` and the release run
+give SIGNOFF PASS, and ``make clock-check`` reads ``clk_core`` skew
+0.4468 ns.
