@@ -6,6 +6,8 @@ include flow/views.mk
 
 include flow/units.mk
 
+include flow/eco1.mk
+
 include tests/tests.mk
 
 include tests/occ/occ.mk

@@ -296,7 +296,7 @@ one channel keep their leading-time order. Each event is then sent as:
 ========= ===================================================================
 Word      Bits
 ========= ===================================================================
-header    31:30 = 2'b10, 29:24 = 0, 23:12 event number, 11:0 bunch identifier
+header    31:30 = 2'b10, 29:24 chip identifier, 23:12 event number, 11:0 bunch identifier
 hit       31 = 0, 30:26 channel, 25:0 hit
 mask      bit c set when the event holds a hit of channel c
 trailer   31:30 = 2'b11, 29:24 error flags, 23:12 event number, 11:0 word count
@@ -326,6 +326,37 @@ word count 3.
 Headers carry the triggers' own event numbers, so every trigger dropped at the
 queue or lost to ``rst_core_n`` leaves a gap in the numbers. After
 ``rst_hit_n`` the numbers start again at 0.
+
+The chip identifier lets a receiver that merges the links of several chips
+tell their events apart. Give each chip a value from 1 to 63, since 0 is the
+reset value and marks a chip whose identifier has not been set. Every header,
+including that of an over-age event or of an event closed by a hit reset,
+carries the value of ``CHIP_ID`` that ``clk_core`` holds when the formatter
+builds the header word, a few ``clk_core`` cycles before the word first shows
+on ``link_data``. A stall of the link after that does not change the word. The
+value reaches ``clk_core`` through the core settings exchange, at most 200 ns
+after the data phase of its write at the nominal clocks, and a header built
+while a new value is on its way carries either value. ``CONTROL.enable``
+travels in the other exchange, to ``clk_hit``, and may arrive first.
+
+To change the identifier, clear ``CONTROL.enable``, hold ``link_ready`` high
+for 100 us so that every accepted trigger is sent, write ``CHIP_ID``, and wait
+200 ns before setting ``CONTROL.enable`` again. The next event then carries the
+new value. The 100 us cover a trigger that waits the longest latency (2,047
+bunches, 51.1 us) or reaches the age limit, a full trigger queue, and the link
+time of 16 events of 99 words. ``hresetn`` clears the register to 0, and
+headers carry 0 from the first exchange after it until the first exchange after
+a new write. After ``rst_core_n`` headers carry 0 until the first exchange.
+
+Release 1.1 of the block adds ``CHIP_ID``. Release 1.0 has no such register:
+its headers carry 0 in bits 29:24 and address 0x018 reads 0, so firmware tells
+the releases apart by writing a nonzero value and reading it back.
+
+A mask word can have the bit pattern of a header or a trailer, for example
+when channels 30 and 31 have hits. A receiver therefore frames an event from
+its header: the trailer is the word whose event number is the header's and
+whose word count equals the words since the header, both included, and the
+word before it is the mask.
 
 Events leave in trigger order. A word moves when ``link_valid`` and
 ``link_ready`` are both high at a rising ``clk_core`` edge. ``link_valid``
@@ -362,6 +393,7 @@ Address Name                  Type Reset    Fields
 0x010   WINDOW_WIDTH          RW   0x0      9:0: window width in quarters
 0x014   STATUS                RO   0x3      0: ``rst_hit_n`` low, 1: ``rst_core_n`` low,
                                             2: hit settings loaded, 3: core settings loaded
+0x018   CHIP_ID               RW   0x0      5:0: chip identifier, sent in every event header
 0x020   HITS_DROPPED_STAGING  RO   0        15:0, clk_hit
 0x024   TRAILING_UNPAIRED     RO   0        15:0, clk_hit
 0x028   TRIGGERS_ACCEPTED     RO   0        15:0, clk_hit
@@ -463,8 +495,11 @@ Where requests meet
      - The write always completes. Its value goes out in the next exchange.
    * - AHB write and a read of the same register
      - The read in the next transfer returns the written value.
-   * - Settings change during a search
+   * - ``LATENCY``, ``WINDOW_OFFSET`` or ``WINDOW_WIDTH`` change during a search
      - The running search keeps the settings it started with.
+   * - ``CHIP_ID`` change while an event is being sent
+     - A header word already built keeps its value. The next header built
+       carries the value that ``clk_core`` then holds.
 
 Resets
 ------
