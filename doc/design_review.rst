@@ -9,7 +9,9 @@ R10 come from the first review of the plan and rows S1 to S4 from a second
 one. Rows T1 to T7 come from a review of the floorplan that replaced the first
 one after run C2 (each SRAM facing its own matcher box, a 2,856 x 2,040 um L,
 later shrunk to 2,814 x 2,010 um). Row V1 was found by simulation, by the
-SEC-DED error injection of the coverage bench.
+SEC-DED error injection of the coverage bench. Rows W1 to W11 come from a
+reading of the specification's chip identifier (``CHIP_ID``, release 1.1) as
+a new user would read it, and from writing its tests.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +243,96 @@ SEC-DED error injection of the coverage bench.
        corrected in the sent hit and counted, double errors dropped, counted
        and flagged in their own event only, and the words stored with the
        specification's code at ``{lane, write pointer}``.
+   * - W1
+     - After ``hresetn`` alone, or after ``rst_core_n`` before the first
+       exchange, events go out with identifier 0, and a back end that gave
+       0 to a chip takes them for that chip's.
+     - high
+     - 0 is the reset value and marks an unset identifier; chips take 1 to
+       63.
+     - Bench run ``test=reset_sweep``: after each ``hresetn``, ``CHIP_ID``
+       reads 0 in the first cycle and the next header carries 0. Coverage
+       bench run ``test=registers`` checks both again.
+   * - W2
+     - ``CHIP_ID`` reaches ``clk_core`` and ``CONTROL.enable`` reaches
+       ``clk_hit`` in separate exchanges, so with the enable set in the next
+       transfer the first event could carry the old identifier.
+     - medium
+     - The change procedure waits 200 ns after the write before setting
+       ``CONTROL.enable``.
+     - Bench run ``test=settings``: the identifier changes from 0x2A to 0x15
+       with ``CONTROL.enable`` low, the enable is set about 310 ns after the
+       write, and the next three events carry 0x15.
+   * - W3
+     - No register shows that every accepted trigger has been sent, so "no
+       event is queued or being sent" could not be checked by firmware.
+     - medium
+     - The procedure gives a time: 100 us with ``link_ready`` high after the
+       enable is cleared, from the age limit, the trigger queue and the link
+       time.
+     - Bench run ``test=settings`` waits for its known events instead of the
+       full 100 us; the bound itself is derived, not simulated.
+   * - W4
+     - "The value held when the header is sent" did not say which value a
+       header stalled on ``link_data`` carries when the identifier changes
+       during the stall.
+     - medium
+     - The header carries the value held when the formatter builds the word,
+       at least two ``clk_core`` cycles before it shows, and a stall leaves
+       the word as it is.
+     - Every bench run checks that a link word never changes before it
+       moves; run ``test=stall`` stalls the link for long spells. A change
+       during a stall is left free by the model (either value) and is not
+       decided by a test.
+   * - W5
+     - A mask word with channels 30 and 31 set has a trailer's bits 31:30,
+       and one with channel 31 alone reads as a header with identifier 0.
+     - medium
+     - The format is release 1.0's and stays. The specification gives the
+       framing rule by word count and event number.
+     - None. The benches frame events by the expected word count, not by
+       the receiver's rule.
+   * - W6
+     - The row "Settings change during a search" said the running search
+       keeps its settings, against the header taking the identifier when it
+       is built.
+     - low
+     - The row names the matcher's settings, and a row of its own gives the
+       identifier's outcome.
+     - Bench run ``test=settings`` (change between events).
+   * - W7
+     - "A read returns the written value" is not true of bits above 5.
+     - low
+     - Unused fields ignore writes, as for every register.
+     - Bench run ``test=settings`` writes 0xFFFFFFC0 with the identifier and
+       reads back the identifier alone.
+   * - W8
+     - A write in the first cycle after ``hresetn`` left open which value the
+       first exchange carries.
+     - low
+     - Headers carry 0 from the first exchange after ``hresetn`` until the
+       first exchange after a new write.
+     - Bench run ``test=reset_sweep``.
+   * - W9
+     - Both releases read 0 at 0x018 after reset, and nothing told them apart.
+     - low
+     - The specification names release 1.1 and the read-back that tells them
+       apart.
+     - Bench run ``test=settings`` (read back of 0x2A and 0x15).
+   * - W10
+     - After ``rst_core_n`` the identifier is 0 until the first exchange,
+       which only a stopped ``hclk`` makes visible, and the specification did
+       not say whether ``hclk`` may stop.
+     - low
+     - ``hclk`` may stop; each fast domain keeps its last settings, and after
+       ``rst_core_n`` with ``hclk`` stopped they stay 0 until it runs again.
+     - Bench run ``test=settings``: ``hclk`` stopped, a core reset, and a
+       trigger whose header carries 0; the identifier returns once ``hclk``
+       runs.
+   * - W11
+     - The drain time counted a trigger waiting the longest latency (51.1 us),
+       but at that latency every window start lies past the age limit, so the
+       trigger is sent over age at once.
+     - low
+     - The bound counts the age limit (49.5 us).
+     - None; the figure is derived.

@@ -332,8 +332,8 @@ tell their events apart. Give each chip a value from 1 to 63, since 0 is the
 reset value and marks a chip whose identifier has not been set. Every header,
 including that of an over-age event or of an event closed by a hit reset,
 carries the value of ``CHIP_ID`` that ``clk_core`` holds when the formatter
-builds the header word, a few ``clk_core`` cycles before the word first shows
-on ``link_data``. A stall of the link after that does not change the word. The
+builds the header word, at least two ``clk_core`` cycles before the word first
+shows on ``link_data``. A stall of the link after that does not change the word. The
 value reaches ``clk_core`` through the core settings exchange, at most 200 ns
 after the data phase of its write at the nominal clocks, and a header built
 while a new value is on its way carries either value. ``CONTROL.enable``
@@ -342,11 +342,15 @@ travels in the other exchange, to ``clk_hit``, and may arrive first.
 To change the identifier, clear ``CONTROL.enable``, hold ``link_ready`` high
 for 100 us so that every accepted trigger is sent, write ``CHIP_ID``, and wait
 200 ns before setting ``CONTROL.enable`` again. The next event then carries the
-new value. The 100 us cover a trigger that waits the longest latency (2,047
-bunches, 51.1 us) or reaches the age limit, a full trigger queue, and the link
-time of 16 events of 99 words. ``hresetn`` clears the register to 0, and
-headers carry 0 from the first exchange after it until the first exchange after
-a new write. After ``rst_core_n`` headers carry 0 until the first exchange.
+new value. The 100 us cover the age limit (7,936 quarters, 49.5 us), by which
+every waiting trigger has been searched or sent over age, a full trigger queue,
+and the link time of 16 events of 99 words. ``hresetn`` clears the register to
+0, and headers carry 0 from the first exchange after it until the first
+exchange after a new write. After ``rst_core_n`` headers carry 0 until the
+first exchange. ``hclk`` may stop in functional operation: each fast domain
+then keeps the settings of its last exchange, and after ``rst_core_n`` with
+``hclk`` stopped the ``clk_core`` settings, ``CHIP_ID`` included, stay 0 until
+``hclk`` runs again.
 
 Release 1.1 of the block adds ``CHIP_ID``. Release 1.0 has no such register:
 its headers carry 0 in bits 29:24 and address 0x018 reads 0, so firmware tells

@@ -1,0 +1,165 @@
+diff --git a/tb/fretsaw_registers.svh b/tb/fretsaw_registers.svh
+index 71a4865..ea2db08 100644
+--- a/tb/fretsaw_registers.svh
++++ b/tb/fretsaw_registers.svh
+@@ -6,6 +6,7 @@
+   localparam logic [11:0] WINDOW_OFFSET        = 12'h00C;
+   localparam logic [11:0] WINDOW_WIDTH         = 12'h010;
+   localparam logic [11:0] STATUS               = 12'h014;
++  localparam logic [11:0] CHIP_ID              = 12'h018;
+   localparam logic [11:0] HITS_DROPPED_STAGING = 12'h020;
+   localparam logic [11:0] TRAILING_UNPAIRED    = 12'h024;
+   localparam logic [11:0] TRIGGERS_ACCEPTED    = 12'h028;
+diff --git a/tb/fretsaw_trm_tb.sv b/tb/fretsaw_trm_tb.sv
+index c4f5235..f4199fb 100644
+--- a/tb/fretsaw_trm_tb.sv
++++ b/tb/fretsaw_trm_tb.sv
+@@ -299,8 +299,10 @@ module fretsaw_trm_tb;
+     want_header = record_header(record);
+     want = 6'(record_trailer(record) >> 24);
+     care = 6'(record_care[record]);
+-    if (header != want_header)
++    if ({header[31:30], header[23:0]} != {want_header[31:30], want_header[23:0]})
+       return "header";
++    if (header[29:24] != want_header[29:24])
++      return $sformatf("chip identifier %02h, expected %02h", header[29:24], want_header[29:24]);
+ 
+     // An aged trigger goes out empty.
+     if ((flags & FLAG_OVER_AGE) != 0 && (mode & MODE_OVER_AGE) != 0) begin
+@@ -386,7 +388,7 @@ module fretsaw_trm_tb;
+     hit_count = count - 3;
+ 
+     // event format
+-    if (header[31:30] != 2'b10 || header[29:24] != 6'd0)
++    if (header[31:30] != 2'b10)
+       fail($sformatf("header %08h malformed", header));
+     want_mask = '0;
+     for (int index = 1; index <= hit_count; index++) begin
+@@ -668,6 +670,17 @@ module fretsaw_trm_tb;
+             $display("clk_core stops at %0.1f ns", $realtime);
+           index++;
+         end
++        8'h23: begin
++          // hclk stops just after a rising edge and rests low, which holds both settings exchanges
++          if (!word[0])
++            @(posedge hclk);
++          hclk_running = word[0];
++          if (word[0])
++            $display("hclk starts at %0.1f ns", $realtime);
++          else
++            $display("hclk stops at %0.1f ns", $realtime);
++          index++;
++        end
+         8'h30: begin
+           link_mode = int'(word[1:0]);
+           ready_chance = int'(word[15:8]);
+diff --git a/tests/coverage/fretsaw_cov_tb.sv b/tests/coverage/fretsaw_cov_tb.sv
+index 313da70..9997566 100644
+--- a/tests/coverage/fretsaw_cov_tb.sv
++++ b/tests/coverage/fretsaw_cov_tb.sv
+@@ -215,6 +215,7 @@ module fretsaw_cov_tb;
+   int          event_size [$];
+   bit          held_valid = 1'b0;
+   logic [31:0] held_data;
++  logic [5:0]  header_chip_id = '0;
+ 
+   task automatic close_event();
+     logic [31:0] mask;
+@@ -223,8 +224,9 @@ module fretsaw_cov_tb;
+     count = current_words.size();
+     mask = current_words[count - 2];
+     want_mask = '0;
+-    if (current_words[0][29:24] != 6'd0)
+-      fail($sformatf("header %08h has bits 29:24 set", current_words[0]));
++    if (current_words[0][29:24] != header_chip_id)
++      fail($sformatf("header %08h carries chip identifier %02h, expected %02h", current_words[0],
++                     current_words[0][29:24], header_chip_id));
+     for (int index = 1; index < count - 2; index++) begin
+       if (current_words[index][31])
+         fail($sformatf("hit word %08h has bit 31 set", current_words[index]));
+@@ -368,10 +370,13 @@ module fretsaw_cov_tb;
+     logic [31:0] value;
+     logic [11:0] counters [8] = '{HITS_DROPPED_STAGING, TRAILING_UNPAIRED, TRIGGERS_ACCEPTED, TRIGGERS_DROPPED,
+                                   HITS_DROPPED_RING, SEC_CORRECTED, SEC_UNCORRECTED, EVENTS_SENT};
+-    logic [11:0] settings [5] = '{CONTROL, CHANNEL_ENABLE, LATENCY, WINDOW_OFFSET, WINDOW_WIDTH};
+-    logic [31:0] field [5] = '{32'h0000_0001, 32'hFFFF_FFFF, 32'h0000_07FF, 32'h0000_00FF, 32'h0000_03FF};
++    logic [11:0] settings [6] = '{CONTROL, CHANNEL_ENABLE, LATENCY, WINDOW_OFFSET, WINDOW_WIDTH, CHIP_ID};
++    logic [31:0] field [6] = '{32'h0000_0001, 32'hFFFF_FFFF, 32'h0000_07FF, 32'h0000_00FF, 32'h0000_03FF,
++                               32'h0000_003F};
+     logic [31:0] pattern [3] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
+-    logic [11:0] unmapped [6] = '{12'h018, 12'h01C, 12'h040, 12'h100, 12'h800, 12'hFFC};
++    logic [11:0] unmapped [6] = '{12'h01C, 12'h418, 12'h040, 12'h100, 12'h800, 12'hFFC};
++    logic [31:0] identifiers [2] = '{32'hFFFF_FFEA, 32'h0000_0015};
++    int sent;
+ 
+     // fast domains still in reset
+     #50;
+@@ -390,7 +395,7 @@ module fretsaw_cov_tb;
+     $display("registers: reset values");
+     check_register(STATUS, 32'hC);
+     check_register(CONTROL, 32'd1);
+-    for (int index = 1; index < 5; index++)
++    for (int index = 1; index < 6; index++)
+       check_register(settings[index], 32'd0);
+     foreach (counters[index])
+       check_register(counters[index], 32'd0);
+@@ -407,7 +412,7 @@ module fretsaw_cov_tb;
+     end
+     foreach (settings[index])
+       write_register(settings[index], 32'd0);
+-    for (int index = 0; index < 5; index++) begin
++    for (int index = 0; index < 6; index++) begin
+       write_register(settings[index], 32'hFFFF_FFFF);
+       foreach (settings[other])
+         check_register(settings[other], other == index ? field[index] : 32'd0);
+@@ -522,6 +527,7 @@ module fretsaw_cov_tb;
+     check_register(WINDOW_WIDTH, 32'h0000_0011);
+     for (int index = 0; index < 4; index++)
+       check_register(settings[index], 32'd0);
++    check_register(CHIP_ID, 32'd0);
+     #(EXCHANGE_NS);
+     check_register(STATUS, 32'hC);
+     check_register(TRIGGERS_ACCEPTED, 32'd5);
+@@ -570,6 +576,42 @@ module fretsaw_cov_tb;
+     check_register(STATUS, 32'hC);
+     check_register(EVENTS_SENT, 32'd0);
+     check_register(TRIGGERS_ACCEPTED, 32'd1);
++
++    // Change procedure: disable, let every event out, write the identifier, and enable only once it has
++    // reached clk_core. The next header carries it.
++    $display("registers: chip identifier");
++    foreach (identifiers[step]) begin
++      sent = event_first.size();
++      write_register(CONTROL, 32'd0);
++      #(EXCHANGE_NS);
++      write_register(CHIP_ID, identifiers[step]);
++      check_register(CHIP_ID, identifiers[step] & 32'h0000_003F);
++      header_chip_id = 6'(identifiers[step]);
++      #(EXCHANGE_NS);
++      write_register(CONTROL, 32'd1);
++      #(EXCHANGE_NS);
++      plan_signal(soon(), TTC_ACCEPT);
++      wait_events(sent + 1, 50000.0);
++      expect_value("chip identifier in the header", 32'(event_word(sent, 0) >> 24),
++                   32'h80 | (identifiers[step] & 32'h3F));
++    end
++
++    // hresetn alone clears it, and the next exchange carries 0 to the headers.
++    $display("registers: chip identifier after hresetn");
++    sent = event_first.size();
++    @(posedge hclk);
++    #1;
++    hresetn = 1'b0;
++    repeat (2) @(posedge hclk);
++    #1;
++    hresetn = 1'b1;
++    @(posedge hclk);
++    check_register(CHIP_ID, 32'd0);
++    header_chip_id = 6'd0;
++    set_up(32'hFFFF_FFFF, 2, 0, 8);
++    plan_signal(soon(), TTC_ACCEPT);
++    wait_events(sent + 1, 50000.0);
++    expect_value("chip identifier in the header after hresetn", 32'(event_word(sent, 0) >> 24), 32'h80);
+   endtask
+ 
+   // exact counting of single events
