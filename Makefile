@@ -20,9 +20,11 @@ include tests/crossings/crossings.mk
 
 include tests/fifo/fifo.mk
 
-# Full sign-off: rebuild to GDS, run every check of the signoff command, then the project's own checks
+# Full sign-off: rebuild to GDS and the committed views' copies, run every check of the signoff command,
+# then the project's own checks. The rebuilt check compares the views that make writes, so they come
+# first: from an empty build folder it failed on a missing abstract otherwise.
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).lef $(VIEW_LIBERTY)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS) || status=1; \
 	for check in clock-check clock-check-fault scan-sim scan-sim-fault occ-sim occ-sim-fault occ-sim-netlist \
