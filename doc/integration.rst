@@ -333,6 +333,32 @@ transfer registers, acknowledges and counter snapshots) are bounded the same
 way. In capture they run between a fast clock and ``scan_clk`` and are not
 tested at speed either.
 
+Release 1.1: chip identifier
+----------------------------
+
+Release 1.1 adds one register and one header field, and keeps every pin,
+budget and clock of release 1.0. Give each chip on a shared back end its own
+identifier from 1 to 63, since 0 is the reset value:
+
+======= =========== ==== ===== ==================================================
+Address Name        Type Reset Fields
+======= =========== ==== ===== ==================================================
+0x018   ``CHIP_ID`` RW   0x0   5:0: chip identifier, sent in bits 29:24 of every
+                                event header
+======= =========== ==== ===== ==================================================
+
+Write it while ``CONTROL.enable`` is low, as the *fretsaw-TRM interface
+specification* describes in section Events and the link. Release 1.0 reads 0
+at this address and sends 0 in bits 29:24, so writing a nonzero value and
+reading it back tells the releases apart.
+
+The release 1.1 block is release 1.0's routed block with the change added by
+an ECO: 268 cells in free sites, no base cell moved, and 629 nets routed
+again (run E1, ``runs/eco1.rst``). Its abstract and timing models are in
+``views/eco1``. Its pins are exactly those of release 1.0, and so is the pin
+table. Its clock insertion and skew, and its port budgets, are within the
+same limits.
+
 Rebuilding the views
 --------------------
 
@@ -355,7 +381,14 @@ Command                   Result
 ``make pin-table-fault``  Shows the pin table failing on six broken copies of the
                           abstract.
 ``make signoff``          Rebuilds to the GDS, runs the ``signoff`` command and then
-                          the checks of the project.
+                          the checks of the project, for release 1.0's block and then
+                          for the ECO block of release 1.1.
+``make eco1-finish``      Applies the ECO to the finished base block: the patched
+                          sources in ``build/eco1``, their synthesis, the patch, its
+                          repair and routing, to ``build/fretsaw_trm_eco1/6_final.odb``
+                          and ``6_final.gds``.
+``make eco1-views``       Writes the ECO block's views, as ``make views`` writes the
+                          base's, into ``build/fretsaw_trm_eco1/views``.
 ========================= ==============================================================
 
 ====================================== =========================================================

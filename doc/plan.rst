@@ -683,3 +683,95 @@ the runs behind this section, so the cells of a unit carry about 3% of such
 variation. Flip-flops do not vary. Counted by register name in the netlist of
 the flow, they agree with the table unit by unit except for those 25 in the
 trigger queue.
+
+First ECO: chip identifier
+--------------------------
+
+Release 1.1 adds the 6-bit ``CHIP_ID`` register and carries it in bits 29:24
+of every event header (*fretsaw-TRM interface specification*, sections Events
+and the link, and Registers). The change is made as an ECO on release 1.0's
+routed block, whose RTL and flow scripts stay frozen. The RTL, model, bench
+and case changes are patches in ``eco/``, which ``make eco-source`` applies
+to a copy of the sources in ``build/eco1``.
+
+The register lives in ``ahb_regs`` on ``hclk``. The core settings exchange
+carries it to ``clk_core`` with ``LATENCY``, ``WINDOW_OFFSET`` and
+``WINDOW_WIDTH``, so the core transfer register and the ``clk_core``
+settings register grow from 29 to 35 bits. The new bits are part of the
+existing qualified crossing ``u_ahb_regs.core_transfer`` to
+``u_settings_core.settings`` and add no crossing. The formatter takes the
+identifier when it builds a header word, so the change reaches no search,
+SRAM or FIFO. The change adds 18 registers: ``u_ahb_regs.chip_id[5:0]``,
+``u_ahb_regs.core_transfer[34:29]`` and ``u_settings_core.settings[34:29]``.
+
+Patch netlist
+~~~~~~~~~~~~~
+
+``flow/eco1/patch_netlist.py`` compares the synthesis of the patched RTL,
+made with the flow's own settings, with release 1.0's. Every input of a new
+register changes, and so does every register input or output port whose
+cone reaches a new register: 48 endpoints, namely the new registers' data and
+reset pins, ``u_formatter.issued_word[29:24]`` and ``hrdata[5:0]``. Each
+endpoint's fan-in cone is copied from the patched netlist into a copy of the
+routed database. A cone stops at a register or port, which keeps its name,
+and at a net that has the same structure in both syntheses and whose name the
+routed block still carries. The synthesis buffers in a cone are left out,
+since placement and repair buffer the new nets for themselves. Synthesis maps
+the whole block afresh, so the read multiplexer of ``hrdata[5:0]`` comes out
+as new gates and not as an addition to the old one.
+
+========================================================= ==========
+Patch, from the patched synthesis                         Cells
+========================================================= ==========
+Gates copied from the changed cones                       203
+New scan registers (``sg13g2_sdfrbpq``)                   18
+Tie cells for the transfer bits, which have no reset      6
+Cones' cells in all                                       227
+========================================================= ==========
+
+The cones need 241 new nets and touch 197 nets of the base: the sources of
+the cones' inputs, the clock leaves, reset and scan-enable nets that the new
+registers join, and the scan links that they enter. The old cones of
+``hrdata[5:0]`` and ``issued_word[29:24]`` then drive nothing. Their 112
+cells stay where they are, since no base cell may move or go. The next base
+release drops them.
+
+The ECO's targets follow from these counts. ``cells_added`` may reach 300,
+the cones' 227 cells and a third more for the buffers that join a base signal
+to several new inputs, the repair's buffers on the new nets and antenna
+diodes. ``nets_rerouted`` may reach 700, the 438 nets of the patch and 60%
+more for the repair's nets and the neighbours that the detailed router moves
+while it routes them. ``cells_moved`` stays 0. These limits stand in
+``signoff/fretsaw_trm_eco1.toml``, with the ``[frozen]`` table that holds
+ports, pins, pin order, outline, placement and clock trees to the base.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell is placed in the nearest free row gap to the mean of its
+connections, and each new register beside the other bits of its bus. Every
+base cell is locked, and a legalization that would move one stops the stage.
+A base signal that feeds several new inputs feeds them through one new
+buffer, so that its base net takes a single load more. Each new register
+joins the nearest leaf of its clock tree with room under the fanout limit of
+8, and is stitched into the scan chain of a nearby register of its clock,
+ahead of that register, so the chains keep their domains. The ``hclk`` chain
+grows from 279 to 291 registers and chain 11 of ``clk_core`` from 658 to 664.
+
+Repair runs with the base held: every base cell and every net that the patch
+did not touch is ``dont_touch``. Hold in ``shift`` comes first, for the new
+scan links, then slew, capacitance, fanout, setup and hold in ``func`` on
+placement estimates, with the base's own extraction read for the rest. Only
+the changed nets are routed again, with the base's global-route guides put
+back for every other net, as in the routed ECO stage.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.0 has no spare cells, so the change is not metal-only: the new
+cells take free sites, and their wires change Metal2 to TopMetal1 and the
+vias between them (``reports/eco1_changes.txt`` of the ECO block). A later
+base release should add spare cells spread over the core, at least as many
+of each kind as this ECO used: 18 scan flip-flops, 61 ``a22oi``, 36
+``nand2``, 20 inverters, 18 each of ``o21ai`` and ``a21o``, 17 ``nor2``,
+about 40 buffers and a few of each other gate, some 270 cells in all.

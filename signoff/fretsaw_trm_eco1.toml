@@ -143,3 +143,24 @@ to = ["scan_out"]
 from = ["*"]
 reason = "scan chain tails (whichever register the placement-ordered stitching puts last in each chain) to the scan outputs, which the tester reads on scan_clk in shift; the outputs are not used in functional operation or during the capture pulses"
 
+
+# The ECO starts from release 1.0's routed block and leaves every base cell in place
+[frozen]
+start = "build/fretsaw_trm/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ahb_regs.chip_id*", "u_ahb_regs.core_transfer[29]*", "u_ahb_regs.core_transfer[30]*", "u_ahb_regs.core_transfer[31]*", "u_ahb_regs.core_transfer[32]*", "u_ahb_regs.core_transfer[33]*", "u_ahb_regs.core_transfer[34]*", "u_settings_core.settings[29]*", "u_settings_core.settings[30]*", "u_settings_core.settings[31]*", "u_settings_core.settings[32]*", "u_settings_core.settings[33]*", "u_settings_core.settings[34]*"]
+reason = "the ECO's 18 new registers, which join the clock trees of hclk and clk_core as new sinks"
+
+# The ECO's own targets (fretsaw-TRM plan, section First ECO): no base cell moves, and the change stays
+# within the patched synthesis's cones plus the margin derived there
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "nets_rerouted"
+max = 700

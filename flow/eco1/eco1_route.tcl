@@ -146,8 +146,10 @@ dict for {corner scale} $parasitic_scale {
 }
 set snapshot [eco_snapshot]
 hold_base $new_cells $patch_nets
-if {$mode eq "func"} {
-  repair_design
+# A base net whose own loads the resizer may not touch stops repair_design (RSZ-3006): the patch gives
+# such nets one new load at most, and sign-off's electrical check judges what is left
+if {$mode eq "func" && [catch {repair_design} message]} {
+  puts "Functional ECO: repair_design stopped: $message"
 }
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
 repair_timing -hold -hold_margin [expr {$mode eq "shift" ? $eco_shift_hold_margin : $eco_hold_margin}]

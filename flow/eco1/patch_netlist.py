@@ -18,6 +18,7 @@ import odb
 BUFFER_PREFIXES = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_dlyb")
 TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
 MAX_FANOUT = 8
+FANOUT_BUFFER = "sg13g2_buf_2"
 
 sys.setrecursionlimit(200000)
 
@@ -571,6 +572,7 @@ def main():
     # so that a new load lands on a short branch and no net passes the fanout limit. A port's own
     # net is taken last, since every port keeps its buffer.
     trees = {}
+    groups = defaultdict(list)
     touched = {old for _, old in rewired if old}
     tie_count = 0
     clock_roots = {}
@@ -619,11 +621,42 @@ def main():
             touched.add(net.getName())
             iterm.connect(net)
         else:
-            root = wanted[1]
-            trees.setdefault(root.getName(), buffer_tree(root))
-            net = choose(trees[root.getName()], point, False)
-            touched.add(net.getName())
-            iterm.connect(net)
+            groups[wanted[1].getName()].append((iterm, point))
+
+    # A base signal that feeds several new data inputs feeds them through one new buffer, which
+    # gives its base net a single load more, in the middle of those inputs. Resets and single
+    # loads take the nearest net of the signal's tree that has room.
+    buffers = 0
+    for root_name, loads in sorted(groups.items()):
+        root = block.findNet(root_name)
+        trees.setdefault(root_name, buffer_tree(root))
+        resets = all(iterm.getMTerm().getName() in ("RESET_B", "SCE") for iterm, _ in loads)
+        if resets or len(loads) == 1:
+            for iterm, point in loads:
+                net = choose(trees[root_name], point, False)
+                touched.add(net.getName())
+                iterm.connect(net)
+            continue
+        centre = (sum(point[0] for _, point in loads) / len(loads), sum(point[1] for _, point in loads) / len(loads))
+        net = choose(trees[root_name], centre, False)
+        touched.add(net.getName())
+        buffers += 1
+        buffer = odb.dbInst_create(block, base.master(FANOUT_BUFFER), f"{prefix}_fanout_{buffers}")
+        place = rows.take(buffer.getMaster().getWidth(), centre[0], centre[1])
+        if place is None:
+            raise SystemExit(f"ECO patch: no free site for {buffer.getName()}")
+        buffer.setLocation(place[0], place[1])
+        buffer.setOrient(place[2])
+        buffer.setPlacementStatus("PLACED")
+        created.append(buffer)
+        created_names.add(buffer.getName())
+        buffer.findITerm("A").connect(net)
+        counter["net"] += 1
+        output = odb.dbNet_create(block, f"{prefix}_net_{counter['net']}")
+        buffer.findITerm("X").connect(output)
+        for iterm, _ in loads:
+            iterm.connect(output)
+    print(f"ECO patch: {buffers} buffers feed new inputs from base signals with several new loads")
 
     # Stitch the new registers of each clock into the chain of one nearby register of that clock:
     # they go in ahead of it, in order of distance from the net that fed its scan input
@@ -748,6 +781,7 @@ def main():
         "copied_by_type": dict(Counter(patched.cells[cell]["type"] for cell in copied)),
         "reused_nets": sorted(reused),
         "tie_cells": tie_count,
+        "fanout_buffers": buffers,
         "cells_added": len(created),
         "new_nets": sorted(net.getName() for net in block.getNets() if net.getName().startswith(prefix))
         + sorted(net.getName() for net in new_nets.values() if not net.getName().startswith(prefix)),
@@ -765,7 +799,8 @@ def main():
     with open(f"{stem}_nets.txt", "w") as handle:
         handle.write("\n".join(sorted(set(summary["new_nets"]) | set(summary["touched_base_nets"]))) + "\n")
     print(f"ECO patch: {len(created)} cells added ({len(copied)} gates, {len(new_registers)} registers, "
-          f"{tie_count} tie cells), {len(rewired)} base pins moved, {len(dead)} base cells left without a load")
+          f"{tie_count} tie cells, {buffers} buffers), {len(rewired)} base pins moved, "
+          f"{len(dead)} base cells left without a load")
 
 
 main()

@@ -1,0 +1,116 @@
+# Functional ECO report: what the ECO block adds to the routed base, by cell type and routing layer
+#
+# Run by openroad -python on the base and the ECO's final database. Sign-off's frozen check judges
+# the same two databases; this report only says where the change lies.
+
+import argparse
+from collections import Counter
+
+import odb
+
+OPCODES = {"PATH": 0, "JUNCTION": 1, "SHORT": 2, "VWIRE": 3, "POINT": 4, "POINT_EXT": 5, "VIA": 6,
+           "TECH_VIA": 7, "RECT": 8, "ITERM": 9, "BTERM": 10, "RULE": 11, "END_DECODE": 12}
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db.getChip().getBlock()
+
+
+# The wire of a net as a list of steps, and the length it runs on each layer
+def decode(net):
+    wire = net.getWire()
+    if wire is None:
+        return [], Counter()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    steps = []
+    lengths = Counter()
+    layer = None
+    last = None
+    while True:
+        opcode = decoder.next()
+        if opcode == OPCODES["END_DECODE"]:
+            break
+        if opcode in (OPCODES["PATH"], OPCODES["JUNCTION"], OPCODES["SHORT"], OPCODES["VWIRE"]):
+            layer = decoder.getLayer().getName()
+            last = None
+            steps.append((opcode, layer))
+        elif opcode in (OPCODES["POINT"], OPCODES["POINT_EXT"]):
+            point = tuple(decoder.getPoint())[:2]
+            if last is not None and layer is not None:
+                lengths[layer] += abs(point[0] - last[0]) + abs(point[1] - last[1])
+            last = point
+            steps.append((opcode, point))
+        elif opcode == OPCODES["TECH_VIA"]:
+            via = decoder.getTechVia()
+            steps.append((opcode, via.getName()))
+            lengths[via.getName()] += 0
+            layer = via.getTopLayer().getName()
+        elif opcode == OPCODES["VIA"]:
+            via = decoder.getVia()
+            steps.append((opcode, via.getName()))
+            layer = via.getTopLayer().getName()
+        else:
+            steps.append((opcode,))
+    return steps, lengths
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base-db", required=True)
+    parser.add_argument("--eco-db", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    print("ECO report: reading both databases")
+    base = load(arguments.base_db)
+    eco = load(arguments.eco_db)
+
+    # Cells
+    base_cells = {inst.getName(): inst for inst in base.getInsts()}
+    added = Counter()
+    fillers = 0
+    for inst in eco.getInsts():
+        if inst.getName() not in base_cells:
+            if inst.getMaster().isFiller():
+                fillers += 1
+            else:
+                added[inst.getMaster().getName()] += 1
+
+    # Wires of the nets that the ECO routed, and the layers they use
+    print("ECO report: comparing the wires of every net")
+    rerouted = []
+    layer_length = Counter()
+    layer_nets = Counter()
+    for net in eco.getNets():
+        if net.isSpecial():
+            continue
+        steps, lengths = decode(net)
+        old = base.findNet(net.getName())
+        if old is not None and decode(old)[0] == steps:
+            continue
+        if not steps and old is not None and old.getWire() is None:
+            continue
+        rerouted.append(net.getName())
+        for layer, length in lengths.items():
+            layer_length[layer] += length
+            layer_nets[layer] += 1
+
+    lines = ["Functional ECO against its base", ""]
+    lines.append(f"Cells added (fill aside): {sum(added.values())}")
+    for master, count in sorted(added.items()):
+        lines.append(f"  {master:28s} {count:5d}")
+    lines.append(f"Filler cells placed anew: {fillers}")
+    lines.append("")
+    lines.append(f"Nets with new or changed wires: {len(rerouted)}")
+    lines.append(f"  {'layer':12s} {'nets':>6s} {'wire_um':>10s}")
+    for layer in sorted(layer_nets, key=lambda name: (name.startswith(('Via', 'TopVia', 'via')), name)):
+        lines.append(f"  {layer:12s} {layer_nets[layer]:6d} {layer_length[layer] / 1000:10.1f}")
+    with open(arguments.report, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+main()
