@@ -21,7 +21,7 @@ include tests/crossings/crossings.mk
 include tests/fifo/fifo.mk
 
 # Full sign-off: rebuild to GDS and the committed views' copies, run every check of the signoff command,
-# then the project's own checks. The rebuilt check compares the views that make writes, so they come
+# then the project's own checks, for the base block and then for the ECO block on it. The rebuilt check compares the views that make writes, so they come
 # first: from an empty build folder it failed on a missing abstract otherwise.
 .PHONY: signoff
 signoff: $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).lef $(VIEW_LIBERTY)
@@ -32,4 +32,7 @@ signoff: $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).lef $(VIEW_LIBERTY)
 			fifo-race-fault xprop latency latency-netlist views views-fault pin-table-fault; do \
 		$(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) eco1-finish eco1-views || { echo "ECO block or its views failed"; status=1; }; \
+	signoff run signoff/$(ECO_NAME).toml --out $(BUILD)/signoff_eco1 -j $(THREADS) || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status

@@ -59,11 +59,12 @@ $(ECO_RESULTS)/base_synth.json: $(RESULTS)/1_synth.v
 $(ECO_RESULTS)/patched_synth.json: $(ECO_RESULTS)/1_synth.v
 	yosys -q -p "read_liberty -lib $(ECO_LIBS); read_verilog $<; write_json $@"
 
-.PHONY: eco1 eco1-patch eco1-finish
+.PHONY: eco1 eco1-patch eco1-finish eco1-report
 
 eco1-patch: $(ECO_RESULTS)/6_5_eco1_patch.odb
 eco1: $(ECO_RESULTS)/6_5_eco1.odb
-eco1-finish: $(ECO_RESULTS)/6_final.gds
+eco1-finish: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/eco1_changes.txt $(ECO_REPORTS)/eco1_cells.png
+eco1-report: $(ECO_REPORTS)/eco1_changes.txt $(ECO_REPORTS)/eco1_cells.png
 
 # Patch netlist on a copy of the routed base: the changed cones copied in, placed in free sites and
 # joined to the base's nets, the new registers stitched into their clocks' chains
@@ -95,3 +96,79 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(RESULTS)/klayout.lyt
 	klayout -zz -r $(FLOW_HOME)/util/def2stream.py -rd tech_file=$(RESULTS)/klayout.lyt -rd layer_map= \
 		-rd in_def=$(ECO_RESULTS)/6_final.def -rd design_name=$(DESIGN) -rd "in_files=$(GDS)" \
 		-rd seal_file= -rd out_file=$@ 2>&1 | tee $(ECO_LOGS)/6_gds.log
+
+# What the ECO added, by cell type and routing layer, and a picture of its cells
+$(ECO_REPORTS)/eco1_changes.txt: $(ECO_RESULTS)/6_final.odb flow/eco1/eco_report.py
+	openroad -python -no_init -exit flow/eco1/eco_report.py --base-db $(RESULTS)/6_final.odb \
+		--eco-db $(ECO_RESULTS)/6_final.odb --report $@ 2>&1 | tee $(ECO_LOGS)/eco1_report.log
+
+$(ECO_REPORTS)/eco1_cells.png: $(ECO_RESULTS)/6_final.odb flow/eco1/eco1_picture.tcl
+	export RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) ECO_PREFIX=eco1; \
+		openroad -gui -no_init flow/eco1/eco1_picture.tcl 2>&1 | tee $(ECO_LOGS)/eco1_picture.log
+	test -s $@
+
+# Own checks and hand-off views of the ECO block
+ECO_CHECKS := $(BUILD)/eco1_checks
+ECO_VIEWS := $(ECO_RESULTS)/views
+ECO_FINAL := $(foreach suffix,.odb .v .def .spef _slow.spef _fast.spef .gds,$(ECO_RESULTS)/6_final$(suffix))
+ECO_PIN_TABLE := $(ECO_CHECKS)/pin_table/pins.rst
+ECO_BLOCK_CHECKS := clock-check scan-sim scan-sim-fault occ-sim-sdf occ-sim-sdf-fault crossings-table \
+	crossings-table-fault latency-netlist
+ECO_SOURCE_CHECKS := xprop xprop-fault latency
+ECO_CHECK_ORDER := clock-check clock-check-fault scan-sim scan-sim-fault occ-sim-sdf occ-sim-sdf-fault \
+	crossings-table crossings-table-fault xprop xprop-fault latency latency-netlist
+
+# The base rules run on the ECO block in a make of their own, with their build folders under
+# $(ECO_CHECKS). Each ECO stage file that a base rule names is marked old, since the base rules
+# would otherwise start the base flow in the ECO folder.
+ECO_OLD := $(foreach file,1_synth.v 6_final.odb 6_final.gds,-o $(ECO_RESULTS)/$(file))
+ECO_MAKE_FLAGS = --no-print-directory $(ECO_OLD) BUILD=$(ECO_CHECKS) RESULTS=$(ECO_RESULTS) \
+	REPORTS=$(ECO_REPORTS) LOGS=$(ECO_LOGS) DESIGN_JSON=$(ECO_SRC)/design.json \
+	NETLIST=$(ECO_RESULTS)/6_final.v SCAN_REPORT=$(ECO_REPORTS)/scan_chains.rpt
+
+.PHONY: eco1-final eco1-checks eco1-views eco1-pin-table eco1-clock-check-fault \
+	$(addprefix eco1-,$(ECO_BLOCK_CHECKS) $(ECO_SOURCE_CHECKS))
+
+# The finished ECO block is read where it is and never built from here
+eco1-final:
+	for file in $(ECO_FINAL); do \
+		test -f $$file || { echo "FAIL no $$file: the ECO block is not finished (make eco1-finish)"; exit 1; }; \
+	done
+	@echo "eco1-final: ECO block found in $(ECO_RESULTS)"
+
+$(addprefix eco1-,$(ECO_BLOCK_CHECKS)): eco1-%: $(ECO_SRC)/design.json eco1-final
+	$(MAKE) $(ECO_MAKE_FLAGS) $*
+
+$(addprefix eco1-,$(ECO_SOURCE_CHECKS)): eco1-%: $(ECO_SRC)/design.json
+	$(MAKE) $(ECO_MAKE_FLAGS) $*
+
+# The layout without trees is the base's placed database, as in the base check
+eco1-clock-check-fault: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory -o $(RESULTS)/3_place.odb BUILD=$(ECO_CHECKS) RESULTS=$(RESULTS) \
+		REPORTS=$(ECO_REPORTS) LOGS=$(ECO_LOGS) DESIGN_JSON=$(ECO_SRC)/design.json clock-check-fault
+
+eco1-checks:
+	failed=0; \
+	for check in $(ECO_CHECK_ORDER); do \
+		$(MAKE) --no-print-directory eco1-$$check || { echo "own check $$check failed on the ECO block"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "eco1-checks: $$failed of $(words $(ECO_CHECK_ORDER)) checks failed"; \
+	test $$failed -eq 0
+
+# Pin table of the ECO abstract in a scratch file. The ECO changes no pin, so the table must be the
+# committed one; only the generating command in its header names other files, and diff skips that line.
+eco1-pin-table: eco1-final
+	mkdir -p $(dir $(ECO_PIN_TABLE))
+	$(PYTHON) scripts/pin_table.py $(ECO_VIEWS)/$(DESIGN).lef $(ECO_PIN_TABLE)
+	diff -I '^   python3 scripts/pin_table.py ' doc/pins.rst $(ECO_PIN_TABLE)
+	@echo "eco1-pin-table: the ECO abstract gives doc/pins.rst"
+
+eco1-views: $(ECO_SRC)/design.json eco1-final
+	failed=0; \
+	for view in views views-fault; do \
+		$(MAKE) $(ECO_MAKE_FLAGS) $$view || { echo "own check $$view failed on the ECO block"; failed=$$((failed + 1)); }; \
+	done; \
+	$(MAKE) --no-print-directory eco1-pin-table || { echo "own check pin-table failed on the ECO block"; failed=$$((failed + 1)); }; \
+	$(MAKE) $(ECO_MAKE_FLAGS) pin-table-fault || { echo "own check pin-table-fault failed on the ECO block"; failed=$$((failed + 1)); }; \
+	echo "eco1-views: $$failed of 4 checks failed"; \
+	test $$failed -eq 0

@@ -164,3 +164,12 @@ max = 300
 [[goal]]
 figure = "nets_rerouted"
 max = 700
+
+# The committed abstract and timing models of the ECO block equal the ones that make eco1-views writes
+[[rebuilt]]
+committed = "views/eco1/fretsaw_trm.lef"
+built = "build/fretsaw_trm_eco1/views/fretsaw_trm.lef"
+
+[[rebuilt]]
+committed = "views/eco1/fretsaw_trm_*.lib"
+built = "build/fretsaw_trm_eco1/views/fretsaw_trm_*.lib"
