@@ -290,6 +290,26 @@ A dash marks a figure that was not measured at that stage.
      - 0
      - 1,361,123
      - ``r10_rebuild.rst``
+   * - R11
+     - e85c7c2
+     - detailed routing so far, rebuild of release 1.0 from an empty build folder at 12 threads
+     - \-
+     - -0.092/-0.094 (global route)
+     - 0.058 (global route)
+     - 0
+     - \-
+     - 1,328,963 (global route)
+     - ``r11_rebuild.rst``
+   * - E1
+     - 63fa2e5
+     - GDS, the chip identifier ECO on R10's finished block
+     - 0.000/0
+     - 0.047/0 (sign-off)
+     - 0.104
+     - \-
+     - 0
+     - 1,364,601
+     - ``eco1.rst``
 
 C1 ran the RTL of P1 and P2, from before the timing restructure, through
 every stage to learn what the later stages cost. Its timing is not a result
@@ -363,3 +383,14 @@ got one (5.5 to 9.5 um away) and two launching registers were advanced;
 block is release 1.0 (commit fe960d1): ``make signoff`` and the release run
 give SIGNOFF PASS, and ``make clock-check`` reads ``clk_core`` skew
 0.4468 ns.
+
+R11 rebuilds release 1.0 from an empty build folder at commit e85c7c2, at
+12 threads throughout (``r11_rebuild.rst``). Up to global routing its
+reports are those of R10, and its synthesis netlist is byte-identical; the
+row gives the global route's own report, as the run had reached detailed
+routing when this table was written.
+
+E1 is the chip identifier ECO on R10's finished block (``eco1.rst``): 268
+cells added in free sites, no base cell moved, 629 nets routed again. Its
+row gives sign-off's worst setup slack, in ``g_bank[4]``'s matcher, and its
+hold; the ECO stage's own report reads no setup miss in any clock.

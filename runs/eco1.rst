@@ -1,0 +1,109 @@
+Run E1: the chip identifier ECO on release 1.0's block
+======================================================
+
+Run E1 applies the first functional ECO (*fretsaw-TRM plan*, section First
+ECO) to run R10's finished block, the database of release 1.0, with
+``make eco1-finish`` at 4 threads. The patched RTL was synthesized with the
+flow's settings, the changed cones were copied into a copy of the routed
+block, and only the changed nets were routed again. R11, the rebuild of
+release 1.0 from an empty build folder, had not finished when E1 ran, so E1's
+base is R10's ``6_final.odb`` (R10's antenna rounds and fill are R9's
+databases, ``runs/r10_rebuild.rst``). The ECO runs again on R11's block once
+that is finished.
+
+Patch
+-----
+
+The patched synthesis has 10,333 flip-flops, 18 more than release 1.0's.
+Synthesis maps the whole block afresh, so 2,669 register inputs of the
+patched netlist have another structure than in release 1.0's netlist, in
+units the change does not reach (the window arithmetic of the matchers among
+them). The patch therefore takes its endpoints from the registers that the
+change adds, and the equivalence check of sign-off holds the result to the
+patched synthesis::
+
+   ECO patch: 18 new registers
+   ECO patch: 48 endpoints change
+   ECO patch: 203 gates copied, 19 base nets reused
+   ECO patch: 12 new registers placed beside the other bits of their bus
+   ECO patch: new cells placed in free sites, 125.1 um from their anchor at most, 9.9 um median
+   ECO patch: 14 buffers feed new inputs from base signals with several new loads
+   ECO patch: 6 registers of core_clock stitched ahead of u_match_control.window_width_out\[6\]$_DFFE_PN0P_
+   ECO patch: 12 registers of register_clock stitched ahead of u_ahb_regs.channel_enable\[2\]$_DFFE_PN0P_
+   ECO patch: 241 cells added (203 gates, 18 registers, 6 tie cells, 14 buffers), 12 base pins moved, 112 base cells left without a load
+
+The rows around ``u_ahb_regs`` are full, so the new registers stand 50 to
+112 um from the middle of their buses, in the nearest gaps wide enough for a
+scan flip-flop. They are on ``hclk`` (20 ns) and on ``clk_core`` as static
+settings, and join the nearest clock leaf with room after they are placed.
+
+Two faults of the stage's first runs were mended before this run:
+
+* Legalization chose the places only after the patch had joined each cell to
+  its clock leaf and base nets, and moved the new registers up to 160 um from
+  the nets that they had taken. The patch now places every cell in a free row
+  gap itself and joins the nets afterwards.
+* ``repair_design`` stopped on a base net that had taken several new loads
+  and whose base loads are held (``RSZ-3006``, ``u_ahb_regs.data_address[3]``).
+  A base signal with several new loads now feeds them through one new
+  buffer, so its base net takes a single load more.
+
+Repair and routing
+------------------
+
+=================================== ============ ===============================================
+Session                             Time         Result
+=================================== ============ ===============================================
+Patch (``patch_netlist.py``)        1 min        241 cells, 438 nets of the patch
+Repair in ``shift``                 3 min        no change: the new scan links keep hold
+Repair in ``func``, then routing    29 min       12 new cells resized and 27 buffers on 18
+of the changed nets                              nets (23 slew and 7 fanout misses on
+                                                 placement estimates), no base cell resized;
+                                                 465 nets routed, 0 violations, 1 antenna
+                                                 net, which one diode repaired
+=================================== ============ ===============================================
+
+Sign-off on the ECO block
+-------------------------
+
+A run of every check of ``signoff/fretsaw_trm_eco1.toml`` but coverage,
+mutants, drc, rebuilt and record (``--only``, 4 jobs) passed 26 checks and
+failed ``frozen`` on its first except pattern (``eco1_*``, which matched no
+change, since added cells break no kept item). With that pattern taken out,
+``--only frozen,goals`` passed frozen (7 of 7 items) and the ECO's three
+goals. Coverage and mutants on the patched sources passed in separate runs
+(every bench: 100% of lines and branches, 30 of 30 mutants and 18 of 20 in
+control logic; the design's own bench alone 26 of 30 and 16 of 20).
+
+========================== ============== ============== ==============
+Figure                     Release 1.0    E1             ECO goal
+                           (R10)
+========================== ============== ============== ==============
+Setup slack, every mode    0.060 ns       0.047 ns       0 ns
+Hold slack, every mode     0.104 ns       0.104 ns       0 ns
+Cells added                \-             268            300
+Cells moved or removed     \-             0              0
+Cells resized              \-             0              \-
+Nets rerouted              \-             629            700
+Cell area                  1,361,123 um2  1,364,601 um2  \-
+Power, workload            122.0 mW       122.1 mW       \-
+========================== ============== ============== ==============
+
+Equivalence of the final netlist to the patched synthesis, the random-cycle
+comparison with the patched RTL, gate-level simulation, crossings,
+structure, electrical limits, clock trees, routing, antennas, IR drop and
+LVS all passed. The worst setup path is still in ``g_bank[4]``'s matcher
+under its SRAM, 13 ps less than release 1.0's, since the router moved
+neighbouring wires there while it routed the new nets.
+
+The changed wires lie on Metal2 to Metal5 (598, 601, 436 and 189 nets) and
+on TopMetal1 for one net, with their vias (``reports/eco1_changes.txt``).
+The new cells change the device layers in the sites that they take from the
+fill.
+
+What was not run
+----------------
+
+* DRC of the ECO block's GDS: see below.
+* ``rebuilt`` and ``record``: the ECO block's views and its figures in
+  ``runs/signoff.csv`` were not yet committed when these runs were made.

@@ -1,0 +1,55 @@
+Run R11: release 1.0 from an empty build folder
+===============================================
+
+Run R11 rebuilds release 1.0 with ``make signoff THREADS=12 ECO_ROUNDS=2``
+from an empty build folder, in a worktree of commit e85c7c2 (release 1.0's
+record commit, whose flow scripts are those of the release commit fe960d1).
+No release run has yet built the antenna rounds, fill and both ECO rounds at
+the release commit: R10's antenna rounds and fill are R9's databases, and a
+rebuild at e85c7c2 on another machine reached detailed routing only. R11 runs
+at 12 threads from synthesis on, as that rebuild did.
+
+Stages so far
+-------------
+
+=================================== ================================ ================================
+Stage                               R10                              R11
+=================================== ================================ ================================
+Synthesis                           61,164 cells, 10,315 flip-flops  byte-identical netlist (md5
+                                                                     c7d1d88eaf9294d6cfdff3d1525f47de)
+Placement, trees                    reports                          reports identical
+Scan chains                         16 chains                        ``scan_chains.rpt`` identical
+Global route                        clk_core -0.092 ns, hold         report identical
+                                    0.058 ns, 53.0%, 79,393 cells
+Detailed routing                    violations per iteration         the same sequence, to 6 violations
+=================================== ================================ ================================
+
+The stages ran at 20:45 (synthesis) to 21:22 (global route), and detailed
+routing started at 21:22.
+
+The release's ``make signoff`` cannot pass from an empty build folder
+---------------------------------------------------------------------
+
+Release 1.0's ``make signoff`` runs the ``signoff`` command right after the
+GDS, and ``make views`` only among the own checks that follow. ``[[rebuilt]]``
+compares the committed abstract and timing models with those under
+``build/fretsaw_trm/views``, which do not exist yet in an empty build
+folder. A run of that check alone on a build without views gives::
+
+   ERROR rebuilt      0 of 1 items passed, 0 s
+           error run: rebuilt.built: there is no file build/fretsaw_trm/views/fretsaw_trm.lef
+
+R10's ``make signoff`` passed only because ``make views`` had run on its
+build before. Commit 7333513 makes the views a prerequisite of the
+``signoff`` target. No stage reads the Makefile's ``signoff`` rule, so R11's
+databases stand; its sign-off is to run under the new rule, and release
+1.0.1 is made from it if the rest reproduces.
+
+What is not done yet
+--------------------
+
+Detailed routing had not finished when this record was written. The md5 of
+``5_2_route_unrepaired``, the antenna rounds, fill, both ECO rounds, the
+routed ECO stage, sign-off and the own checks are still to come, and with
+them the comparison with R10 (``5_2_route_unrepaired`` md5
+f403000f8179822a075b41775d5906e2).
