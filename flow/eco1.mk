@@ -8,7 +8,7 @@ ECO_LOGS := $(ECO_RESULTS)/logs
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := $(RTL) design.json $(wildcard tb/* model/*.py tests/cases/* tests/coverage/*)
 
-.PHONY: eco-source eco-synth eco-cases-check
+.PHONY: eco-source eco-synth eco-cases-check eco-cases-check-fault
 
 eco-source: $(ECO_SRC)/design.json
 eco-synth: $(ECO_RESULTS)/1_synth.v
@@ -39,14 +39,26 @@ $(ECO_RESULTS)/1_synth.v: eco/rtl.patch $(RTL) flow/lib/synth.tcl flow/$(DESIGN)
 		yosys -c flow/lib/synth.tcl 2>&1 | tee $(ECO_LOGS)/1_synth.log
 
 # Regenerates the patched cases with the patched model and fails on any difference
+ECO_CASES ?= $(ECO_SRC)/tests/cases
+
 eco-cases-check: $(ECO_SRC)/design.json
 	rm -rf $(ECO_SRC)/cases_check
 	$(PYTHON) $(ECO_SRC)/model/make_cases.py --out $(ECO_SRC)/cases_check
 	cd $(ECO_SRC)/cases_check && ls *.hex > ../cases_check.list
-	cd $(ECO_SRC)/tests/cases && ls *_stimulus.hex *_control.hex *_events.hex | diff - ../../cases_check.list
+	cd $(ECO_CASES) && ls *_stimulus.hex *_control.hex *_events.hex | diff - $(abspath $(ECO_SRC))/cases_check.list
 	for file in $$(cat $(ECO_SRC)/cases_check.list); do \
-		cmp $(ECO_SRC)/tests/cases/$$file $(ECO_SRC)/cases_check/$$file || exit 1; \
+		cmp $(ECO_CASES)/$$file $(ECO_SRC)/cases_check/$$file || exit 1; \
 	done
+
+# The same check on a copy of the patched cases whose workload header lost its chip identifier,
+# which it must reject
+eco-cases-check-fault: $(ECO_SRC)/design.json
+	rm -rf $(ECO_SRC)/cases_fault
+	cp -r $(ECO_SRC)/tests/cases $(ECO_SRC)/cases_fault
+	sed -i '0,/^b5/s/^b5/80/' $(ECO_SRC)/cases_fault/workload_events.hex
+	! cmp -s $(ECO_SRC)/tests/cases/workload_events.hex $(ECO_SRC)/cases_fault/workload_events.hex
+	! $(MAKE) --no-print-directory eco-cases-check ECO_CASES=$(ECO_SRC)/cases_fault
+	@echo "eco-cases-check-fault: the changed header was caught"
 
 # Both synthesized netlists in Yosys's JSON, for the patch
 ECO_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -126,7 +138,7 @@ ECO_MAKE_FLAGS = --no-print-directory $(ECO_OLD) BUILD=$(ECO_CHECKS) RESULTS=$(E
 	REPORTS=$(ECO_REPORTS) LOGS=$(ECO_LOGS) DESIGN_JSON=$(ECO_SRC)/design.json \
 	NETLIST=$(ECO_RESULTS)/6_final.v SCAN_REPORT=$(ECO_REPORTS)/scan_chains.rpt
 
-.PHONY: eco1-final eco1-checks eco1-views eco1-pin-table eco1-clock-check-fault \
+.PHONY: eco1-final eco1-checks eco1-views eco1-pin-table eco1-pin-table-fault eco1-clock-check-fault \
 	$(addprefix eco1-,$(ECO_BLOCK_CHECKS) $(ECO_SOURCE_CHECKS))
 
 # The finished ECO block is read where it is and never built from here
@@ -163,12 +175,19 @@ eco1-pin-table: eco1-final
 	diff -I '^   python3 scripts/pin_table.py ' doc/pins.rst $(ECO_PIN_TABLE)
 	@echo "eco1-pin-table: the ECO abstract gives doc/pins.rst"
 
+# The same comparison against a pin table with one pin moved, which it must reject
+eco1-pin-table-fault: eco1-pin-table
+	sed 's/^\(``hclk`` .*\) 1339.380$$/\1 1300.000/' doc/pins.rst > $(dir $(ECO_PIN_TABLE))/pins_fault.rst
+	! cmp -s doc/pins.rst $(dir $(ECO_PIN_TABLE))/pins_fault.rst
+	! diff -q -I '^   python3 scripts/pin_table.py ' $(dir $(ECO_PIN_TABLE))/pins_fault.rst $(ECO_PIN_TABLE)
+	@echo "eco1-pin-table-fault: the moved pin was caught"
+
 eco1-views: $(ECO_SRC)/design.json eco1-final
 	failed=0; \
 	for view in views views-fault; do \
 		$(MAKE) $(ECO_MAKE_FLAGS) $$view || { echo "own check $$view failed on the ECO block"; failed=$$((failed + 1)); }; \
 	done; \
-	$(MAKE) --no-print-directory eco1-pin-table || { echo "own check pin-table failed on the ECO block"; failed=$$((failed + 1)); }; \
+	$(MAKE) --no-print-directory eco1-pin-table-fault || { echo "own check pin-table failed on the ECO block"; failed=$$((failed + 1)); }; \
 	$(MAKE) $(ECO_MAKE_FLAGS) pin-table-fault || { echo "own check pin-table-fault failed on the ECO block"; failed=$$((failed + 1)); }; \
 	echo "eco1-views: $$failed of 4 checks failed"; \
 	test $$failed -eq 0

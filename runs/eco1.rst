@@ -92,9 +92,17 @@ Power, workload            122.0 mW       122.1 mW       \-
 Equivalence of the final netlist to the patched synthesis, the random-cycle
 comparison with the patched RTL, gate-level simulation, crossings,
 structure, electrical limits, clock trees, routing, antennas, IR drop and
-LVS all passed. The worst setup path is still in ``g_bank[4]``'s matcher
-under its SRAM, 13 ps less than release 1.0's, since the router moved
-neighbouring wires there while it routed the new nets.
+LVS all passed. The worst setup path is now
+``g_bank[4].u_match_bank.read_word[12]`` to ``queue_entry[98]``, in the
+matcher box under bank 4's SRAM, at 0.047 ns against 0.071 ns on release
+1.0's block (OpenSTA on both databases with their extraction, slow corner).
+Its launch clock comes 8.7 ps later, from ``clkbuf_4_15_0_core_clock_regs``
+on: a new ``clk_core`` register joined a leaf below the same
+``clkbuf_3_7_0`` branch, whose wires were routed again. The data path loses
+15 ps more, 10 ps of it at ``cell_231812`` (``sg13g2_nand3_1``), whose
+neighbouring wires the router moved while it routed the new nets. Release
+1.0's worst path, ``window_start[0]`` to ``reference_end[13]``, keeps its
+0.060 ns.
 
 The changed wires lie on Metal2 to Metal5 (598, 601, 436 and 189 nets) and
 on TopMetal1 for one net, with their vias (``reports/eco1_changes.txt``).
