@@ -21,11 +21,15 @@ Placement, trees                    reports                          reports ide
 Scan chains                         16 chains                        ``scan_chains.rpt`` identical
 Global route                        clk_core -0.092 ns, hold         report identical
                                     0.058 ns, 53.0%, 79,393 cells
-Detailed routing                    violations per iteration         the same sequence, to 6 violations
+Detailed routing                    md5 f403000f8179822a075b41775d5906e2 byte-identical: the same md5
+(``5_2_route_unrepaired``)          (R9's, at 12 threads, and R10's  after the same sequence of router
+                                    at 8)                            violations, 0 at the end
+Antenna rounds                      R9's first round: 148 nets over  148 nets over the ratio after
+                                    the ratio, 2 h 23 min            routing, first round under way
 =================================== ================================ ================================
 
-The stages ran at 20:45 (synthesis) to 21:22 (global route), and detailed
-routing started at 21:22.
+Synthesis ran at 20:45, global routing ended at 21:22, and detailed routing
+at 22:35 (1 h 13 min at 12 threads).
 
 The release's ``make signoff`` cannot pass from an empty build folder
 ---------------------------------------------------------------------
@@ -48,8 +52,7 @@ databases stand; its sign-off is to run under the new rule, and release
 What is not done yet
 --------------------
 
-Detailed routing had not finished when this record was written. The md5 of
-``5_2_route_unrepaired``, the antenna rounds, fill, both ECO rounds, the
-routed ECO stage, sign-off and the own checks are still to come, and with
-them the comparison with R10 (``5_2_route_unrepaired`` md5
-f403000f8179822a075b41775d5906e2).
+The antenna rounds had just started when this record was written. The
+antenna rounds, fill, both ECO rounds, the routed ECO stage, sign-off and the
+own checks are still to come, and with them the comparison with R9's
+antenna rounds and fill and R10's ECO rounds.
