@@ -24,7 +24,7 @@ set area [list [ord::dbu_to_microns [expr {[tcl::mathfunc::min {*}$xs] - $margin
 
 # Highlight them, which needs the GUI's selection
 select -type Inst -name "$::env(ECO_PREFIX)_*" -highlight 0
-save_image -area $area -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -area $area -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::reports/eco1_cells.png
 puts "Wrote $::reports/eco1_cells.png"
 exit

@@ -1,7 +1,4 @@
-# Functional ECO report: what the ECO block adds to the routed base, by cell type and routing layer
-#
-# Run by openroad -python on the base and the ECO's final database. Sign-off's frozen check judges
-# the same two databases; this report only says where the change lies.
+# Functional ECO report
 
 import argparse
 from collections import Counter

@@ -1,10 +1,4 @@
 # Functional ECO patch netlist
-#
-# Run by openroad -python. Copies the fan-in cones of the registers and outputs that the patched
-# RTL changes from its synthesized netlist into a copy of the routed base database. Registers match
-# by name; gates and nets don't, since synthesis maps the whole block afresh. A cone stops at a
-# register, an input port, a tie cell, or a net whose structure the base synthesis also has and
-# whose name the routed base still carries. The copies of the synthesis buffers are left out.
 
 import argparse
 import hashlib
@@ -373,8 +367,11 @@ def main():
                 return net
         return None
 
-    # Walk the cones. A source is ("base", net), ("new", bit) for a copied gate or a new register,
-    # or ("tie", cell type), which gets a tie cell of its own at each load.
+    # Walk the cones. Registers match by name, gates and nets don't, since synthesis maps the whole
+    # block afresh. A cone stops at a register, an input port, a tie cell or a reusable base net, and
+    # passes through the synthesis buffers, since repair buffers the new nets for itself. A source is
+    # ("base", net), ("new", bit) for a copied gate or a new register, or ("tie", cell type), which
+    # gets a tie cell of its own at each load.
     sources = {}
     copied = []
     reused = set()
