@@ -66,14 +66,24 @@ of the changed nets                              nets (23 slew and 7 fanout miss
 Sign-off on the ECO block
 -------------------------
 
-A run of every check of ``signoff/fretsaw_trm_eco1.toml`` but coverage,
-mutants, drc, rebuilt and record (``--only``, 4 jobs) passed 26 checks and
-failed ``frozen`` on its first except pattern (``eco1_*``, which matched no
-change, since added cells break no kept item). With that pattern taken out,
-``--only frozen,goals`` passed frozen (7 of 7 items) and the ECO's three
-goals. Coverage and mutants on the patched sources passed in separate runs
-(every bench: 100% of lines and branches, 30 of 30 mutants and 18 of 20 in
-control logic; the design's own bench alone 26 of 30 and 16 of 20).
+Four runs of ``signoff`` on ``signoff/fretsaw_trm_eco1.toml`` judged E1's
+block:
+
+* every check but coverage, mutants, drc, rebuilt and record (``--only``,
+  4 jobs): 26 passed, and ``frozen`` failed on its first except pattern
+  (``eco1_*``, which matched no change, since added cells break no kept
+  item);
+* with that pattern taken out, ``--only frozen,goals``: frozen passed
+  (7 of 7 items) and the ECO's three goals with it;
+* the recording run, every check but lock, drc and rebuilt (``--record``,
+  4 jobs): 28 passed, among them frozen, goals (5 of 5), coverage and
+  mutants, and it wrote the ECO's rows of ``runs/signoff.csv``;
+* ``--only rebuilt`` with ``views/eco1`` committed: passed (7 of 7).
+
+Coverage on the patched sources reached 100% of lines and branches with
+every bench, and 98.4% and 97.7% with the design's own bench alone;
+mutants: 30 of 30 and 18 of 20 in control logic with every bench, 26 of 30
+and 16 of 20 with the design's own bench alone.
 
 ========================== ============== ============== ==============
 Figure                     Release 1.0    E1             ECO goal
@@ -104,6 +114,14 @@ neighbouring wires the router moved while it routed the new nets. Release
 1.0's worst path, ``window_start[0]`` to ``reference_end[13]``, keeps its
 0.060 ns.
 
+.. image:: layout_e1_cells.png
+   :width: 480
+   :alt: the ECO's new cells highlighted on the finished block, formatter above bank 4's SRAM and AHB registers below it
+
+The new cells stand in two groups (``reports/eco1_cells.png``): the header
+multiplexer beside the formatter, above bank 4's SRAM, and the register,
+transfer and read cones beside the AHB registers below it.
+
 The changed wires lie on Metal2 to Metal5 (598, 601, 436 and 189 nets) and
 on TopMetal1 for one net, with their vias (``reports/eco1_changes.txt``).
 The new cells change the device layers in the sites that they take from the
@@ -112,6 +130,7 @@ fill.
 What was not run
 ----------------
 
-* DRC of the ECO block's GDS: see below.
-* ``rebuilt`` and ``record``: the ECO block's views and its figures in
-  ``runs/signoff.csv`` were not yet committed when these runs were made.
+* DRC of the ECO block's GDS had not finished when this record was written.
+* ``lock`` was not applicable in these runs, since this build has no copy
+  of the locked files beside it; CI runs it.
+* No run has yet built the ECO from an empty build folder or on R11's base.
