@@ -70,7 +70,7 @@ Four runs of ``signoff`` on ``signoff/fretsaw_trm_eco1.toml`` judged E1's
 block:
 
 * every check but coverage, mutants, drc, rebuilt and record (``--only``,
-  4 jobs): 26 passed, and ``frozen`` failed on its first except pattern
+  4 jobs): 26 passed, lock among them, and ``frozen`` failed on its first except pattern
   (``eco1_*``, which matched no change, since added cells break no kept
   item);
 * with that pattern taken out, ``--only frozen,goals``: frozen passed
@@ -131,6 +131,4 @@ What was not run
 ----------------
 
 * DRC of the ECO block's GDS had not finished when this record was written.
-* ``lock`` was not applicable in these runs, since this build has no copy
-  of the locked files beside it; CI runs it.
 * No run has yet built the ECO from an empty build folder or on R11's base.
