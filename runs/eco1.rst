@@ -131,4 +131,11 @@ What was not run
 ----------------
 
 * DRC of the ECO block's GDS had not finished when this record was written.
-* No run has yet built the ECO from an empty build folder or on R11's base.
+* No run has yet built the ECO on R11's base.
+
+A second run, E1b, built every ECO stage again in a fresh clone at commit
+4f12400 from the sources (``make eco1-finish``, 4 threads), beside links to
+the same base files. Its patched synthesis, patch database, ECO database,
+final database and netlist are byte-identical to E1's (``6_final.odb`` md5
+1ee8d8e768dc89a06ecab0019af88214, ``6_final.v`` 2b3a4e8a202ff38d03d81c08ba32901d),
+so the stage repeats exactly at a fixed thread count.
