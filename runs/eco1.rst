@@ -66,7 +66,7 @@ of the changed nets                              nets (23 slew and 7 fanout miss
 Sign-off on the ECO block
 -------------------------
 
-Four runs of ``signoff`` on ``signoff/fretsaw_trm_eco1.toml`` judged E1's
+Five runs of ``signoff`` on ``signoff/fretsaw_trm_eco1.toml`` judged E1's
 block:
 
 * every check but coverage, mutants, drc, rebuilt and record (``--only``,
@@ -78,7 +78,12 @@ block:
 * the recording run, every check but lock, drc and rebuilt (``--record``,
   4 jobs): 28 passed, among them frozen, goals (5 of 5), coverage and
   mutants, and it wrote the ECO's rows of ``runs/signoff.csv``;
-* ``--only rebuilt`` with ``views/eco1`` committed: passed (7 of 7).
+* ``--only rebuilt`` with ``views/eco1`` committed: passed (7 of 7);
+* ``--only drc`` (2 jobs, 1 h 52 min): passed, 3 of 3 decks, the SRAMs as
+  black boxes and density not checked, as for the base.
+
+Every check of the configuration therefore passed on E1's block, but in
+these separate runs and not in one, so the ECO block is not signed off yet.
 
 Coverage on the patched sources reached 100% of lines and branches with
 every bench, and 98.4% and 97.7% with the design's own bench alone;
@@ -130,7 +135,6 @@ fill.
 What was not run
 ----------------
 
-* DRC of the ECO block's GDS had not finished when this record was written.
 * No run has yet built the ECO on R11's base.
 
 A second run, E1b, built every ECO stage again in a fresh clone at commit
