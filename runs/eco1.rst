@@ -66,7 +66,7 @@ of the changed nets                              nets (23 slew and 7 fanout miss
 Sign-off on the ECO block
 -------------------------
 
-Five runs of ``signoff`` on ``signoff/fretsaw_trm_eco1.toml`` judged E1's
+Five separate runs of ``signoff`` on ``signoff/fretsaw_trm_eco1.toml`` judged E1's
 block:
 
 * every check but coverage, mutants, drc, rebuilt and record (``--only``,
@@ -82,8 +82,12 @@ block:
 * ``--only drc`` (2 jobs, 1 h 52 min): passed, 3 of 3 decks, the SRAMs as
   black boxes and density not checked, as for the base.
 
-Every check of the configuration therefore passed on E1's block, but in
-these separate runs and not in one, so the ECO block is not signed off yet.
+A whole run of the configuration followed on the same block (6 jobs,
+57 minutes, DRC 3 of 3 decks in 56 of them) and gave SIGNOFF PASS: 32
+checks passed, levels and faults not applicable, record within 2% of the
+recorded figures. This is a sign-off of E1's block, whose base is R10's
+database; release 1.1 still needs the ECO on R11's base and both levels'
+``make signoff`` from a clean checkout and an empty build folder.
 
 Coverage on the patched sources reached 100% of lines and branches with
 every bench, and 98.4% and 97.7% with the design's own bench alone;
