@@ -85,8 +85,12 @@ block:
 A whole run of the configuration followed on the same block (6 jobs,
 57 minutes, DRC 3 of 3 decks in 56 of them) and gave SIGNOFF PASS: 32
 checks passed, levels and faults not applicable, record within 2% of the
-recorded figures. This is a sign-off of E1's block, whose base is R10's
-database; release 1.1 still needs the ECO on R11's base and both levels'
+recorded figures. The release run (``--release``, 8 jobs,
+the kit's main DRC deck alone at this size, coverage and mutants by the
+design's own bench alone) then gave SIGNOFF PASS with 32 checks too: 98.4%
+of lines and 97.7% of branches, 26 of 30 mutants and 16 of 20 in control
+logic, the survivors being release 1.0's eight (0, 16, 24, 26, 93, 96, 98
+and 110). Both are sign-offs of E1's block, whose base is R10's database; release 1.1 still needs the ECO on R11's base and both levels'
 ``make signoff`` from a clean checkout and an empty build folder.
 
 Coverage on the patched sources reached 100% of lines and branches with
