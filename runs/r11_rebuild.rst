@@ -24,12 +24,20 @@ Global route                        clk_core -0.092 ns, hold         report iden
 Detailed routing                    md5 f403000f8179822a075b41775d5906e2 byte-identical: the same md5
 (``5_2_route_unrepaired``)          (R9's, at 12 threads, and R10's  after the same sequence of router
                                     at 8)                            violations, 0 at the end
-Antenna rounds                      R9's first round: 148 nets over  148 nets over the ratio after
-                                    the ratio, 2 h 23 min            routing, first round under way
+Antenna rounds (``5_2_route``)      R9's: 148, 15 and 4 nets over    148, 15 and 4 nets (316, 36 and 4
+                                    the ratio; md5                   diodes), 0 after three rounds;
+                                    060eba02b41d5cd69ef560128e9c1382 byte-identical
+Fill (``6_1_fill``)                 R9's, md5                        byte-identical
+                                    df3c58b053043ff038267a6f1c43c28c
+First ECO round, shift repair       R10's, md5                       byte-identical
+(``6_2_eco_shift``)                 a89529357043d99b9857187f0dca470a
 =================================== ================================ ================================
 
-Synthesis ran at 20:45, global routing ended at 21:22, and detailed routing
-at 22:35 (1 h 13 min at 12 threads).
+Synthesis ran at 20:45, global routing ended at 21:22, detailed routing at
+22:35 (1 h 13 min at 12 threads), the three antenna rounds at 01:43 (3 h 8
+min) and the first round's shift repair at 01:46. R9's antenna rounds and
+fill, which R10 took over unchanged, are therefore what the release commit's
+scripts build from an empty build folder.
 
 The release's ``make signoff`` cannot pass from an empty build folder
 ---------------------------------------------------------------------
@@ -52,7 +60,7 @@ databases stand; its sign-off is to run under the new rule, and release
 What is not done yet
 --------------------
 
-The antenna rounds had just started when this record was written. The
-antenna rounds, fill, both ECO rounds, the routed ECO stage, sign-off and the
-own checks are still to come, and with them the comparison with R9's
-antenna rounds and fill and R10's ECO rounds.
+The first ECO round's functional repair (``6_2_eco``, 2 h 25 min in R10)
+was under way when this record was written. Both ECO rounds' functional
+repairs, the routed ECO stage, the views, sign-off and the own checks are
+still to come, and with them the comparison with R10's ECO rounds.

@@ -292,7 +292,7 @@ A dash marks a figure that was not measured at that stage.
      - ``r10_rebuild.rst``
    * - R11
      - e85c7c2
-     - detailed routing so far (byte-identical to R10), rebuild of release 1.0 from an empty build folder at 12 threads
+     - first ECO round so far (byte-identical to R9 and R10 through its shift repair), rebuild of release 1.0 from an empty build folder at 12 threads
      - \-
      - -0.092/-0.094 (global route)
      - 0.058 (global route)
@@ -385,11 +385,11 @@ give SIGNOFF PASS, and ``make clock-check`` reads ``clk_core`` skew
 0.4468 ns.
 
 R11 rebuilds release 1.0 from an empty build folder at commit e85c7c2, at
-12 threads throughout (``r11_rebuild.rst``). Its synthesis netlist and its
-detailed routing (``5_2_route_unrepaired``) are byte-identical to R10's and
-its reports equal R10's on the way; the row gives the global route's own
-report, as the run had reached its first antenna round when this table was
-written.
+12 threads throughout (``r11_rebuild.rst``). Its synthesis netlist, its
+detailed routing, its three antenna rounds, its fill and its first ECO
+round's shift repair are byte-identical to R9's and R10's, and its reports
+equal R10's on the way; the row gives the global route's own report, as the
+run had reached its first ECO round when this table was written.
 
 E1 is the chip identifier ECO on R10's finished block (``eco1.rst``): 268
 cells added in free sites, no base cell moved, 629 nets routed again. Its
