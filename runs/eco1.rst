@@ -151,3 +151,15 @@ the same base files. Its patched synthesis, patch database, ECO database,
 final database and netlist are byte-identical to E1's (``6_final.odb`` md5
 1ee8d8e768dc89a06ecab0019af88214, ``6_final.v`` 2b3a4e8a202ff38d03d81c08ba32901d),
 so the stage repeats exactly at a fixed thread count.
+
+A third run, E1c, built the ECO stages once more in a fresh clone at commit
+f44bb2f, at 12 threads (the thread count of ``make signoff`` in the release
+runs), beside links to R10's base files. Its patch, shift, ECO and final
+databases and netlist are byte-identical to E1's at 4 threads
+(``6_5_eco1_patch.odb`` c309e20a324c1404f2bb054b414ce49f,
+``6_5_eco1_shift.odb`` 68117a8bd2d207298067891da64c81ab, ``6_final.odb``
+1ee8d8e768dc89a06ecab0019af88214, ``6_final.v``
+2b3a4e8a202ff38d03d81c08ba32901d). The stage took 22 minutes from the
+patched synthesis's JSON to the final database. The thread count therefore
+does not change the ECO block, and the committed ECO views stand for a
+rebuild at 12 threads.

@@ -12,26 +12,30 @@ at 12 threads from synthesis on, as that rebuild did.
 Stages so far
 -------------
 
-=================================== ================================ ================================
-Stage                               R10                              R11
-=================================== ================================ ================================
-Synthesis                           61,164 cells, 10,315 flip-flops  byte-identical netlist (md5
-                                                                     c7d1d88eaf9294d6cfdff3d1525f47de)
-Placement, trees                    reports                          reports identical
-Scan chains                         16 chains                        ``scan_chains.rpt`` identical
-Global route                        clk_core -0.092 ns, hold         report identical
-                                    0.058 ns, 53.0%, 79,393 cells
-Detailed routing                    md5 f403000f8179822a075b41775d5906e2 byte-identical: the same md5
-(``5_2_route_unrepaired``)          (R9's, at 12 threads, and R10's  after the same sequence of router
-                                    at 8)                            violations, 0 at the end
-Antenna rounds (``5_2_route``)      R9's: 148, 15 and 4 nets over    148, 15 and 4 nets (316, 36 and 4
-                                    the ratio; md5                   diodes), 0 after three rounds;
-                                    060eba02b41d5cd69ef560128e9c1382 byte-identical
-Fill (``6_1_fill``)                 R9's, md5                        byte-identical
-                                    df3c58b053043ff038267a6f1c43c28c
-First ECO round, shift repair       R10's, md5                       byte-identical
-(``6_2_eco_shift``)                 a89529357043d99b9857187f0dca470a
-=================================== ================================ ================================
+==================================== ====================================== ====================================
+Stage                                R10                                    R11
+==================================== ====================================== ====================================
+Synthesis                            61,164 cells, 10,315 flip-flops        byte-identical netlist (md5
+                                                                            c7d1d88eaf9294d6cfdff3d1525f47de)
+Floorplan, placement, trees          databases                              byte-identical
+(``2_floorplan`` to ``4_cts``)
+Scan chains                          16 chains                              ``scan_chains.rpt`` identical
+Global route (``5_1_grt``)           clk_core -0.092 ns, hold               byte-identical
+                                     0.058 ns, 53.0%, 79,393 cells
+Detailed routing                     md5 f403000f8179822a075b41775d5906e2   byte-identical: the same md5
+(``5_2_route_unrepaired``)           (R9's, at 12 threads, and R10's        after the same sequence of router
+                                     at 8)                                  violations, 0 at the end
+Antenna rounds (``5_2_route``)       R9's: 148, 15 and 4 nets over          148, 15 and 4 nets (316, 36 and 4
+                                     the ratio; md5                         diodes), 0 after three rounds;
+                                     060eba02b41d5cd69ef560128e9c1382       byte-identical
+Fill (``6_1_fill``)                  R9's, md5                              byte-identical
+                                     df3c58b053043ff038267a6f1c43c28c
+First ECO round, shift repair        R10's, md5                             byte-identical
+(``6_2_eco_shift``)                  a89529357043d99b9857187f0dca470a
+First ECO round, functional repair   md5                                    byte-identical, after the same
+(``6_2_eco``)                        c360aae96acf38c97563d48155154b93       router violation sequence (32,070
+                                                                            down to 0, then 2,113 down to 0)
+==================================== ====================================== ====================================
 
 Synthesis ran at 20:45, global routing ended at 21:22, detailed routing at
 22:35 (1 h 13 min at 12 threads), the three antenna rounds at 01:43 (3 h 8
@@ -60,7 +64,24 @@ databases stand; its sign-off is to run under the new rule, and release
 What is not done yet
 --------------------
 
-The first ECO round's functional repair (``6_2_eco``, 2 h 25 min in R10)
-was under way when this record was written. Both ECO rounds' functional
-repairs, the routed ECO stage, the views, sign-off and the own checks are
-still to come, and with them the comparison with R10's ECO rounds.
+The session that ran the first round's functional repair stopped at 01:46,
+which ended the run; ``make signoff THREADS=12 ECO_ROUNDS=2`` started again
+at 02:40 from the saved ``6_2_eco_shift.odb`` and wrote ``6_2_eco.odb`` at
+05:15 (2 h 35 min, beside run R12's routing, which ran at a lower
+priority). Its global-route passes read the same slack as R10's (-1.231,
+-0.390 and -0.379 ns), and the database is R10's byte for byte.
+
+Before the first round's functional repair, the worktree's files were
+checked out to commit f44bb2f, which adds the ECO (``eco/``,
+``flow/eco1.mk``, ``flow/eco1/``, its configuration and views) and the
+views prerequisite of the ``signoff`` target. ``git diff --name-only
+e85c7c2 f44bb2f`` names no RTL, constraint, base flow script, setup or
+block configuration file; outside the ECO's own files and the documents it
+names only ``.ci/run``, ``Makefile``, ``views/README.rst`` and
+``runs/signoff.csv`` (the ECO's rows). The base files kept their dates, so
+make went on from the saved stage, and R11's ``make signoff`` goes on to
+build the ECO on its own block and sign both off.
+
+The second round (``6_3_eco_shift``, ``6_3_eco``), the routed ECO stage,
+the views, sign-off and the own checks, and the ECO on R11's block, are
+still to come.
