@@ -35,6 +35,11 @@ First ECO round, shift repair        R10's, md5                             byte
 First ECO round, functional repair   md5                                    byte-identical, after the same
 (``6_2_eco``)                        c360aae96acf38c97563d48155154b93       router violation sequence (32,070
                                                                             down to 0, then 2,113 down to 0)
+Second ECO round, shift repair       md5                                    byte-identical
+(``6_3_eco_shift``)                  bd023dae2b4e0c4594e5d7d23f8204c4
+Second ECO round, functional repair  md5                                    byte-identical, after the same
+(``6_3_eco``)                        91ae2bb23c1d7bc323a2ff8c961a4d07       router violation sequence (32,282
+                                                                            down to 0, then 1,509 and 48)
 ==================================== ====================================== ====================================
 
 Synthesis ran at 20:45, global routing ended at 21:22, detailed routing at
@@ -82,6 +87,14 @@ names only ``.ci/run``, ``Makefile``, ``views/README.rst`` and
 make went on from the saved stage, and R11's ``make signoff`` goes on to
 build the ECO on its own block and sign both off.
 
-The second round (``6_3_eco_shift``, ``6_3_eco``), the routed ECO stage,
-the views, sign-off and the own checks, and the ECO on R11's block, are
-still to come.
+The second round's shift repair wrote ``6_3_eco_shift.odb`` at 05:19 and
+its functional repair ``6_3_eco.odb`` at 07:58 (2 h 39 min, against R10's
+1 h 49 min, while R12's antenna rounds shared the machine). Its global-route
+passes read R10's slack (-0.746, -0.792 and -0.526 ns), and both databases
+are R10's byte for byte. So every saved stage of release 1.0 through both
+ECO rounds is what the release's scripts build from an empty build folder.
+
+The routed ECO stage, the final database, the views, sign-off and the own
+checks, and the ECO on R11's block, are still to come. The session that ran
+the second round ended after it, during the routed ECO stage's first steps;
+``make signoff THREADS=12 ECO_ROUNDS=2`` goes on from ``6_3_eco.odb``.

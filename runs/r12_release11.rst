@@ -26,10 +26,17 @@ Detailed routing                    md5                              byte-identi
 (``5_2_route_unrepaired``)          f403000f8179822a075b41775d5906e2
 =================================== ================================ ================================
 
+The first antenna round found the same 148 nets over the ratio and
+inserted the same 316 diodes as R11's, and its router log up to there
+equals R11's line for line, times and memory aside.
+
 What is not done yet
 --------------------
 
-The antenna rounds were under way when this record was written. Fill, both
-ECO rounds, the routed ECO stage, the views, the ECO, both sign-off runs
-and both blocks' own checks are still to come; the run spans sessions
-through make's saved stages.
+The antenna rounds (one make stage, ``5_2_route``, which saves no database
+between rounds) were in their first round's routing when the session
+stopped, which ends the run there: the next start runs the three rounds
+again from ``5_2_route_unrepaired.odb``. Fill, both ECO rounds, the routed
+ECO stage, the views, the ECO, both sign-off runs and both blocks' own
+checks are still to come; the run spans sessions through make's saved
+stages.

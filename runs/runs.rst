@@ -291,8 +291,8 @@ A dash marks a figure that was not measured at that stage.
      - 1,361,123
      - ``r10_rebuild.rst``
    * - R11
-     - e85c7c2
-     - first ECO round so far (byte-identical to R9 and R10 through its shift repair), rebuild of release 1.0 from an empty build folder at 12 threads
+     - e85c7c2, then f44bb2f
+     - both ECO rounds so far (byte-identical to R9 and R10 at every saved stage through the second round), rebuild of release 1.0 from an empty build folder at 12 threads
      - \-
      - -0.092/-0.094 (global route)
      - 0.058 (global route)
@@ -300,6 +300,16 @@ A dash marks a figure that was not measured at that stage.
      - \-
      - 1,328,963 (global route)
      - ``r11_rebuild.rst``
+   * - R12
+     - f44bb2f
+     - detailed routing so far (byte-identical to R10 and R11 at every saved stage), release 1.1's ``make signoff`` from an empty build folder at 12 threads
+     - \-
+     - -0.092/-0.094 (global route)
+     - 0.058 (global route)
+     - 0
+     - \-
+     - 1,328,963 (global route)
+     - ``r12_release11.rst``
    * - E1
      - 63fa2e5
      - GDS, the chip identifier ECO on R10's finished block
@@ -385,13 +395,22 @@ give SIGNOFF PASS, and ``make clock-check`` reads ``clk_core`` skew
 0.4468 ns.
 
 R11 rebuilds release 1.0 from an empty build folder at commit e85c7c2, at
-12 threads throughout (``r11_rebuild.rst``). Its synthesis netlist, its
-detailed routing, its three antenna rounds, its fill and its first ECO
-round's shift repair are byte-identical to R9's and R10's, and its reports
-equal R10's on the way; the row gives the global route's own report, as the
-run had reached its first ECO round when this table was written.
+12 threads throughout (``r11_rebuild.rst``); its checkout moved to f44bb2f,
+whose base scripts are the same, before the first round's functional
+repair. Its synthesis netlist, its placement, tree and global-route
+databases, its detailed routing, its three antenna rounds, its fill and both
+ECO rounds are byte-identical to R9's and R10's; the row gives the global
+route's own report, as the run had not reached the routed ECO stage when
+this table was written.
+
+R12 is release 1.1's ``make signoff`` in a fresh clone at f44bb2f with an
+empty build folder (``r12_release11.rst``). Every database it has saved,
+through detailed routing, is R10's and R11's byte for byte; the row gives
+the global route's report, which is R11's.
 
 E1 is the chip identifier ECO on R10's finished block (``eco1.rst``): 268
 cells added in free sites, no base cell moved, 629 nets routed again. Its
 row gives sign-off's worst setup slack, in ``g_bank[4]``'s matcher, and its
-hold; the ECO stage's own report reads no setup miss in any clock.
+hold; the ECO stage's own report reads no setup miss in any clock. Two
+further builds of the ECO stages from fresh clones on the same base files,
+E1b at 4 threads and E1c at 12, gave byte-identical databases and netlist.
