@@ -40,6 +40,8 @@ Second ECO round, shift repair       md5                                    byte
 Second ECO round, functional repair  md5                                    byte-identical, after the same
 (``6_3_eco``)                        91ae2bb23c1d7bc323a2ff8c961a4d07       router violation sequence (32,282
                                                                             down to 0, then 1,509 and 48)
+Routed ECO stage                     md5                                    byte-identical (08:20)
+(``6_4_routed_eco``)                 23c0d959f12f1789cb48b15aaedaaac1
 ==================================== ====================================== ====================================
 
 Synthesis ran at 20:45, global routing ended at 21:22, detailed routing at
@@ -94,7 +96,8 @@ passes read R10's slack (-0.746, -0.792 and -0.526 ns), and both databases
 are R10's byte for byte. So every saved stage of release 1.0 through both
 ECO rounds is what the release's scripts build from an empty build folder.
 
-The routed ECO stage, the final database, the views, sign-off and the own
-checks, and the ECO on R11's block, are still to come. The session that ran
-the second round ended after it, during the routed ECO stage's first steps;
-``make signoff THREADS=12 ECO_ROUNDS=2`` goes on from ``6_3_eco.odb``.
+The routed ECO stage wrote ``6_4_routed_eco.odb`` at 08:20, R10's byte
+for byte. The final database, the views, sign-off and the own checks, and
+the ECO on R11's block, are still to come; the session stopped after the
+routed ECO stage, and ``make signoff THREADS=12 ECO_ROUNDS=2`` goes on from
+``6_4_routed_eco.odb``.
