@@ -42,6 +42,10 @@ Second ECO round, functional repair  md5                                    byte
                                                                             down to 0, then 1,509 and 48)
 Routed ECO stage                     md5                                    byte-identical (08:20)
 (``6_4_routed_eco``)                 23c0d959f12f1789cb48b15aaedaaac1
+Final database and netlist           md5 15ab6d5d5eaf4e8ca947794063bc2d4f   byte-identical (08:23); the GDS
+(``6_final``)                        (odb), md5                             differs from R10's in 241 date
+                                     b518a36b236d44e90225e68a011624c8       records only (BGNLIB, BGNSTR)
+                                     (netlist)
 ==================================== ====================================== ====================================
 
 Synthesis ran at 20:45, global routing ended at 21:22, detailed routing at
@@ -96,8 +100,11 @@ passes read R10's slack (-0.746, -0.792 and -0.526 ns), and both databases
 are R10's byte for byte. So every saved stage of release 1.0 through both
 ECO rounds is what the release's scripts build from an empty build folder.
 
-The routed ECO stage wrote ``6_4_routed_eco.odb`` at 08:20, R10's byte
-for byte. The final database, the views, sign-off and the own checks, and
-the ECO on R11's block, are still to come; the session stopped after the
-routed ECO stage, and ``make signoff THREADS=12 ECO_ROUNDS=2`` goes on from
-``6_4_routed_eco.odb``.
+The routed ECO stage wrote ``6_4_routed_eco.odb`` at 08:20 and the final
+stage ``6_final.odb`` at 08:23, both R10's byte for byte; a record-by-record
+comparison of the two GDS files (10,631,467 records) finds 241 that differ,
+every one a library or structure date. Release 1.0's finished block is
+therefore what its scripts build from an empty build folder. The views,
+sign-off and the own checks, and the ECO on R11's block, are still to come:
+the session stopped while the views were being written, and ``make signoff
+THREADS=12 ECO_ROUNDS=2`` goes on from there.

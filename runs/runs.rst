@@ -292,7 +292,7 @@ A dash marks a figure that was not measured at that stage.
      - ``r10_rebuild.rst``
    * - R11
      - e85c7c2, then f44bb2f
-     - routed ECO stage so far (byte-identical to R9 and R10 at every saved stage), rebuild of release 1.0 from an empty build folder at 12 threads
+     - GDS so far (byte-identical to R9 and R10 at every saved stage, the GDS's dates aside), rebuild of release 1.0 from an empty build folder at 12 threads
      - \-
      - -0.092/-0.094 (global route)
      - 0.058 (global route)
@@ -399,9 +399,9 @@ R11 rebuilds release 1.0 from an empty build folder at commit e85c7c2, at
 whose base scripts are the same, before the first round's functional
 repair. Its synthesis netlist, its placement, tree and global-route
 databases, its detailed routing, its three antenna rounds, its fill, both
-ECO rounds and the routed ECO stage are byte-identical to R9's and R10's;
-the row gives the global route's own report, as the run had not written its
-final database when this table was written.
+ECO rounds, the routed ECO stage and the final database are byte-identical
+to R9's and R10's; the row gives the global route's own report, as sign-off
+had not run on R11's block when this table was written.
 
 R12 is release 1.1's ``make signoff`` in a fresh clone at f44bb2f with an
 empty build folder (``r12_release11.rst``). Every database it has saved,
