@@ -821,6 +821,12 @@ placement estimates, with the base's own extraction read for the rest. Only
 the changed nets are routed again, with the base's global-route guides put
 back for every other net, as in the routed ECO stage.
 
+The detailed router also moves wires of neighbouring nets, so a held base net
+can come out over the antenna ratio, and the antenna repair cannot give a
+held net a diode. A stage of its own (``flow/eco1/eco1_antenna.tcl``) frees
+each net that the antenna check names, and no other, gives it diodes, routes
+the changed nets again and fills the rows anew.
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -100,9 +100,14 @@ $(ECO_RESULTS)/6_5_eco1.odb: $(ECO_RESULTS)/6_5_eco1_shift.odb flow/eco1/eco1_ro
 	export $(ECO_ENV) ECO_INPUT=6_5_eco1_shift ECO_OUTPUT=6_5_eco1 ECO_MODE=func; \
 		$(OPENROAD) flow/eco1/eco1_route.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1.log
 
+# Diodes on the nets that routing left over the antenna ratio, base nets among them
+$(ECO_RESULTS)/6_5_eco1_antenna.odb: $(ECO_RESULTS)/6_5_eco1.odb flow/eco1/eco1_antenna.tcl flow/lib/antenna_repair.tcl
+	export $(ECO_ENV) ECO_INPUT=6_5_eco1 ECO_OUTPUT=6_5_eco1_antenna; \
+		$(OPENROAD) flow/eco1/eco1_antenna.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1_antenna.log
+
 # Final views of the ECO block, as the base writes its own
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_5_eco1.odb flow/lib/final.tcl
-	export RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) FINAL_INPUT=6_5_eco1; \
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_5_eco1_antenna.odb flow/lib/final.tcl
+	export RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) FINAL_INPUT=6_5_eco1_antenna; \
 		$(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(RESULTS)/klayout.lyt

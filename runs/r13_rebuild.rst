@@ -11,8 +11,8 @@ constraint, base flow script or setup file, so R13 builds release 1.0's
 sources. Its finished block is the start of the ECO with the chip identifier
 and the four repairs.
 
-Stages so far
--------------
+Stages
+------
 
 =================================== ================================ ================================
 Stage                               R10 and R11                      R13
@@ -30,6 +30,20 @@ Fill (``6_1_fill``)                 md5                              byte-identi
                                     df3c58b053043ff038267a6f1c43c28c
 First ECO round's shift repair      md5                              byte-identical (20:21)
 (``6_2_eco_shift``)                 a89529357043d99b9857187f0dca470a
+First ECO round's functional        md5                              byte-identical (23:30 on 27
+repair (``6_2_eco``)                c360aae96acf38c97563d48155154b93 December, 2 h 33 min from the
+                                                                     restart)
+Second ECO round's shift repair     md5                              byte-identical (23:34)
+(``6_3_eco_shift``)                 bd023dae2b4e0c4594e5d7d23f8204c4
+Second ECO round's functional       md5                              byte-identical (01:47 on 28
+repair (``6_3_eco``)                91ae2bb23c1d7bc323a2ff8c961a4d07 December, 2 h 13 min)
+Routed ECO stage                    md5                              byte-identical (02:03)
+(``6_4_routed_eco``)                23c0d959f12f1789cb48b15aaedaaac1
+Final database and netlist          md5                              byte-identical (02:06); GDS
+(``6_final``)                       15ab6d5d5eaf4e8ca947794063bc2d4f written at 02:08
+                                    (odb), md5
+                                    b518a36b236d44e90225e68a011624c8
+                                    (netlist)
 =================================== ================================ ================================
 
 Its antenna rounds found 148, 15 and 4 nets over the ratio and inserted 316,
@@ -39,10 +53,29 @@ runs E2a, E2b and E2c and the checks of the ECO shared the machine.
 Run E2a put the ECO's patch on a copy of R13's ``4_2_cts_shift.odb``
 (``e2a_patch.rst``).
 
-What is not done yet
---------------------
+The session that started R13 stopped during the first ECO round's
+functional repair, which ended that stage. The next session started the same
+make again (``make THREADS=12 ECO_ROUNDS=2 build/fretsaw_trm/6_final.gds`` in
+the same clone, at 20:57 on 27 December), which went on from the saved
+``6_2_eco_shift.odb``. Every stage from there repeated R10's database byte
+for byte, so R13's finished block is release 1.0's, R10's, and the ECO runs
+on it (``e3_eco1.rst``).
 
-The first ECO round's functional repair was under way when this record was
-written. The second round, the routed ECO stage, the final database, the
-views, sign-off and the own checks on R13's block are still to run, and so
-is the ECO on it.
+Views and checks
+----------------
+
+``make views`` on R13's block, in the ECO's checkout, wrote an abstract
+and six Liberty models equal byte for byte to the committed ones in
+``views/``. Every own check in ``make signoff``'s list then passed on R13's
+build, run one by one from 02:35 to 03:02 on 28 December: ``clock-check``
+and its fault run, ``scan-sim``, the OCC simulations on the RTL, the
+netlist and with routed delays, ``crossings-table``, ``fifo-race``,
+``xprop``, ``latency``, ``latency-netlist``, ``views``, ``views-fault`` and
+``pin-table-fault``, each fault run failing as it must.
+
+A whole ``signoff`` run of ``signoff/fretsaw_trm.toml`` on the same build
+(3 jobs) started at 02:35. When this record was written, 13 checks had
+passed, among them lock, rebuilt, equiv, antenna, lvs, crossings, routing
+and bench, and none had failed. The session's end stops it without a
+verdict, so R13's block has no sign-off run of its own; release 1.0's
+sign-off is R10's, on the same databases.

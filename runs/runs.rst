@@ -312,13 +312,13 @@ A dash marks a figure that was not measured at that stage.
      - ``r12_release11.rst``
    * - R13
      - d45d9d8
-     - first ECO round's shift repair so far (byte-identical to R10 at every saved stage), rebuild of release 1.0 from an empty build folder at 12 threads, the ECO's start
-     - \-
-     - -0.092/-0.094 (global route)
-     - 0.058 (global route)
+     - GDS (byte-identical to R10 at every saved stage through the final database), rebuild of release 1.0 from an empty build folder at 12 threads, the ECO's start
+     - 0.000/0
+     - 0.000/0
+     - 0.104
      - 0
-     - \-
-     - 1,328,963 (global route)
+     - 0
+     - 1,361,123
      - ``r13_rebuild.rst``
    * - E2a
      - 328f438
@@ -340,6 +340,16 @@ A dash marks a figure that was not measured at that stage.
      - 0
      - 1,335,520
      - ``e2c_trial_route.rst``
+   * - E3
+     - 7c8a2c0
+     - GDS, the chip identifier and four repairs on R13's finished block, with the new antenna stage: 414 cells added, 1,153 nets with new or changed wires
+     - 0.000/0
+     - -3.229/-14.763
+     - 0.101
+     - \-
+     - 0
+     - 1,367,484
+     - ``e3_eco1.rst``
    * - E1
      - 63fa2e5
      - GDS, the chip identifier ECO on R10's finished block
@@ -447,7 +457,13 @@ and the four repairs, on a copy of R13's placed and clocked block to size it
 of the repairs by hand, each caught by a test (``e2b_hand_mutants.rst``).
 E2c ran the ECO's stages on a routed copy of R13's unfinished base
 (``e2c_trial_route.rst``); its slack is that base's, before its antenna
-repair and ECO rounds.
+repair and ECO rounds. R13's row gives its final report, whose slack reads
+0 where it is positive.
+
+E3 is the ECO with the chip identifier and the four repairs on R13's
+finished block (``e3_eco1.rst``), with the antenna stage that it needed
+added to the flow. Its row gives the ECO's final report. The setup miss is
+on two of the patch's nets in bank 4's matcher, routed on long detours.
 
 E1 is the chip identifier ECO on R10's finished block (``eco1.rst``): 268
 cells added in free sites, no base cell moved, 629 nets routed again. Its
