@@ -3,8 +3,9 @@ Run E3: the ECO with the chip identifier and four repairs on R13's block
 
 Run E3 is ``make THREADS=12 eco1-finish`` on run R13's finished block,
 which is release 1.0's (R10's ``6_final.odb`` byte for byte,
-``r13_rebuild.rst``), with the patches of commit 7c8a2c0 and the ECO's route
-scripts. It started at 02:08 on 28 December, once R13's GDS was written.
+``r13_rebuild.rst``), with the patches and scripts of commit 2d94f25, whose
+antenna stage was added during the run and ran on its saved functional
+stage. It started at 02:08 on 28 December, once R13's GDS was written.
 The ECO block came out with a setup miss of 3.229 ns in ``clk_core``, so it
 is not signed off.
 

@@ -341,7 +341,7 @@ A dash marks a figure that was not measured at that stage.
      - 1,335,520
      - ``e2c_trial_route.rst``
    * - E3
-     - 7c8a2c0
+     - 2d94f25
      - GDS, the chip identifier and four repairs on R13's finished block, with the new antenna stage: 414 cells added, 1,153 nets with new or changed wires
      - 0.000/0
      - -3.229/-14.763
