@@ -36,7 +36,7 @@ Repair in ``func``, then routing    26 min    32 new cells resized, 95 buffers o
                                               estimates; 731 nets routed, global route left
                                               congestion (GRT-0115), 0 router violations; 25
                                               nets over the antenna ratio, repair stopped
-Antenna repair                      22 min    40 diodes in two rounds, 0 nets over the ratio
+Antenna repair                      18 min    40 diodes in two rounds, 0 nets over the ratio
 (``6_5_eco1_antenna``, new)
 Final (``6_final``)                 2 min     414 cells added, 1,153 nets with new or changed
                                               wires; ``clk_core`` setup -3.229 ns
@@ -96,27 +96,31 @@ detours around the full box. The next endpoint has 0.024 ns.
 
 The final electrical report also lists five slew misses (the nets of
 ``eco1_cell_90``, ``eco1_cell_88`` and their loads, up to 3.16 ns against
-2.51 ns) and seven fanout misses, on base buffers that now drive up to 24
-loads (``wire21261``, ``fanout14119``) and on the clock leaf
-``clkbuf_7_73__f_core_clock_regs`` (9 against 8). Release 1.0's final report
-has none of either. The clock net ``clknet_7_73__leaf_core_clock_regs``
-took the new register ``u_match_control.now_quarter[6]`` as its eighth
-load, was one of the 25 nets over the antenna ratio, and its diode
-(``eco1_ANTENNA_827``) is the ninth. The base buffers' new loads
-come from the patch, and ``repair_design`` could not buffer them while their
-nets were held. Which of the patch's connections gave them is not yet
-traced.
+2.51 ns) and seven fanout misses. Five of the seven nets have exactly the
+loads that they have in release 1.0's block, whose antenna diodes count as
+loads (``wire21261`` drives 6 gates and 18 diodes). The other two gained
+diodes in the ECO: the held base net ``net14115`` (``fanout14131``, 8 loads
+before and 12 after, four of them the antenna stage's diodes), and the
+clock net ``clknet_7_73__leaf_core_clock_regs``, which took the new
+register ``u_match_control.now_quarter[6]`` as its eighth load and the
+diode ``eco1_ANTENNA_827`` as its ninth.
+
+Sign-off's ``electrical`` check, which counts diodes as capacitance and not
+as fanout, finds the 5 slew misses alone, in every mode::
+
+   fail slew/func/slow_1p08V_125C: 5 pins over; worst eco1_cell_178/A 3.158 ns (at most 2.507), eco1_cell_90/Y 3.143 ns (at most 2.507)
 
 What it decided
 ---------------
 
 * The ECO's antenna repair needs held nets freed where the router moved
   them, so the stage stays in the flow.
-* The ECO block is not signed off. Its setup miss, its slew and fanout
-  misses and the count of nets routed again (1,153 in the ECO's report,
-  against the goal of 1,050) are open. The patch's nets need room, or a
-  repair on the routed block's own wires, and the patch must not load base
-  drivers past the fanout limit. No fix was tried in this run.
-* Sign-off's ``frozen``, ``goals``, ``antenna`` and ``slack`` checks ran on
-  the block (``--only``). The whole sign-off runs, the own checks of the ECO
+* The ECO block is not signed off. Its setup miss, its slew misses and the
+  count of nets routed again (1,153 in the ECO's report, against the goal
+  of 1,050) are open. The patch's nets need room, or a repair on the routed
+  block's own wires. No fix was tried in this run.
+* Sign-off's ``frozen``, ``goals``, ``antenna``, ``slack`` and
+  ``electrical`` checks ran on the block (``--only``): frozen (7 of 7
+  items) and antenna passed, ``cells_added`` (374) and ``cells_moved`` (0)
+  met their goals, and slack, ``nets_rerouted`` and slew failed. The whole sign-off runs, the own checks of the ECO
   block and the release runs did not run.
