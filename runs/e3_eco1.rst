@@ -88,8 +88,9 @@ cells in the crowded box under bank 4's SRAM::
                                 -3.23   slack (VIOLATED)
 
 ``eco1_cell_90`` stands 124 um from its one load and ``eco1_cell_178``
-within 70 um of its four, yet their nets load them with 0.24 and 0.21 pF,
-about a millimetre of wire each. The placement estimate before routing gave
+within 70 um of its four, yet their nets load them with 0.24 and 0.21 pF:
+their routed wires are 1,136 and 963 um long, and the net of
+``eco1_cell_88``, another of the slew misses, 1,029 um. The placement estimate before routing gave
 this path 0.06 ns. The ECO's global route holds every base net to its old
 guides and finished with congestion, so these nets were routed on long
 detours around the full box. The next endpoint has 0.024 ns.
