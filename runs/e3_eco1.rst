@@ -28,7 +28,7 @@ Repair and routing
 Stage                               Time      Result
 =================================== ========= ==================================================
 Patch (``6_5_eco1_patch``)          2 min     279 cells, 636 nets of the patch
-Repair in ``shift``                 4 min     no change: 53 scan links below the 0.15 ns hold
+Repair in ``shift``                 4 min     no change: 53 endpoints below the 0.15 ns hold
 (``6_5_eco1_shift``)                          margin, the worst at 0.081 ns, none below 0
 Repair in ``func``, then routing    26 min    32 new cells resized, 95 buffers on 24 nets (28
 (``6_5_eco1``)                                slew and 18 fanout misses), no base cell resized;
