@@ -74,8 +74,17 @@ netlist and with routed delays, ``crossings-table``, ``fifo-race``,
 ``pin-table-fault``, each fault run failing as it must.
 
 A whole ``signoff`` run of ``signoff/fretsaw_trm.toml`` on the same build
-(3 jobs) started at 02:35. When this record was written, 13 checks had
-passed, among them lock, rebuilt, equiv, antenna, lvs, crossings, routing
-and bench, and none had failed. The session's end stops it without a
-verdict, so R13's block has no sign-off run of its own; release 1.0's
-sign-off is R10's, on the same databases.
+(3 jobs, signoff 1.6d) started at 02:35. When this record was written, 26
+checks had given a result: 25 passed, DRC among them (3 of 3 decks), and
+``rtl`` failed::
+
+   FAIL  rtl          4 of 6 items passed, 4885 s
+         fail registers: 3183 of 10351 registers' next states differ from the RTL: g_bank[0].u_match_bank.pending, ...
+         fail macros: 80 of 2772 macro inputs differ from the RTL: g_bank[7].u_ring_buffer.u_sram.u_macro/A_MEN, ...
+         note: 153 registers of the RTL have no partner: u_trigger_queue.u_fifo.after_select[1], ...
+         note: 80 registers of the final netlist have no partner: g_bank[0].u_bank_stage.u_fifo.head_select[0], ...
+
+R10's sign-off passed the same check on the same databases with 7 of 7
+items (``r10_reports.txt``), so the check has changed since. The failure is
+not yet examined, and it stands in ``signoff/pending``. The session's end
+stops the run before its verdict.
