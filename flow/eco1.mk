@@ -89,26 +89,30 @@ $(ECO_RESULTS)/6_5_eco1_patch.odb: $(RESULTS)/6_final.odb $(ECO_RESULTS)/base_sy
 		--scan-report $(REPORTS)/scan_chains.rpt --output-db $@ --output-scan-report $(ECO_REPORTS)/scan_chains.rpt \
 		--summary $(ECO_REPORTS)/6_5_eco1_patch.json --prefix eco1 --liberty $(ECO_LIBS) 2>&1 | tee $(ECO_LOGS)/6_5_eco1_patch.log
 
-# Repair in shift (the scan links' hold), then in func with legalization and routing of the changed nets
+# Repair in shift (the scan links' hold), then in func with legalization and routing of the changed nets.
+# The routers' results follow the thread count, so the ECO's stages run on a fixed 4 (run E4).
+ECO_THREADS := 4
+ECO_OPENROAD := openroad -no_init -exit -threads $(ECO_THREADS)
 ECO_ENV = RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) ECO_BASE=$(RESULTS)/6_final ECO_PREFIX=eco1
 
 $(ECO_RESULTS)/6_5_eco1_shift.odb: $(ECO_RESULTS)/6_5_eco1_patch.odb flow/eco1/eco1_route.tcl $(BLOCK_SETUP)
 	export $(ECO_ENV) ECO_INPUT=6_5_eco1_patch ECO_OUTPUT=6_5_eco1_shift ECO_MODE=shift; \
-		$(OPENROAD) flow/eco1/eco1_route.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1_shift.log
+		$(ECO_OPENROAD) flow/eco1/eco1_route.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1_shift.log
 
-$(ECO_RESULTS)/6_5_eco1.odb: $(ECO_RESULTS)/6_5_eco1_shift.odb flow/eco1/eco1_route.tcl flow/lib/antenna_repair.tcl
+$(ECO_RESULTS)/6_5_eco1.odb: $(ECO_RESULTS)/6_5_eco1_shift.odb flow/eco1/eco1_route.tcl flow/eco1/eco1_guides.tcl \
+		flow/lib/antenna_repair.tcl
 	export $(ECO_ENV) ECO_INPUT=6_5_eco1_shift ECO_OUTPUT=6_5_eco1 ECO_MODE=func; \
-		$(OPENROAD) flow/eco1/eco1_route.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1.log
+		$(ECO_OPENROAD) flow/eco1/eco1_route.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1.log
 
 # Diodes on the nets that routing left over the antenna ratio, base nets among them
 $(ECO_RESULTS)/6_5_eco1_antenna.odb: $(ECO_RESULTS)/6_5_eco1.odb flow/eco1/eco1_antenna.tcl flow/lib/antenna_repair.tcl
 	export $(ECO_ENV) ECO_INPUT=6_5_eco1 ECO_OUTPUT=6_5_eco1_antenna; \
-		$(OPENROAD) flow/eco1/eco1_antenna.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1_antenna.log
+		$(ECO_OPENROAD) flow/eco1/eco1_antenna.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1_antenna.log
 
 # Final views of the ECO block, as the base writes its own
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_5_eco1_antenna.odb flow/lib/final.tcl
 	export RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) FINAL_INPUT=6_5_eco1_antenna; \
-		$(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
+		$(ECO_OPENROAD) flow/lib/final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(RESULTS)/klayout.lyt
 	klayout -zz -r $(FLOW_HOME)/util/def2stream.py -rd tech_file=$(RESULTS)/klayout.lyt -rd layer_map= \

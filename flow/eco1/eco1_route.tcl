@@ -3,11 +3,16 @@ source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/lib/eco_nets.tcl
 source flow/lib/eco_guides.tcl
+source flow/eco1/eco1_guides.tcl
 
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 set mode $::env(ECO_MODE)
 set eco_prefix $::env(ECO_PREFIX)
+# What counts as a detour of the ECO's global route: guides longer than twice the pins' half perimeter
+# and 100 um (flow/eco1/eco1_guides.tcl)
+set eco1_detour_factor 2.0
+set eco1_detour_allowance 100.0
 load_stage $eco_input
 set ::clock_tree_built 1
 read_constraints $mode
@@ -205,8 +210,11 @@ puts "Functional ECO: [llength $changed] nets to route"
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion
+global_route -allow_congestion -congestion_report_file $reports/${eco_output}_congestion.rpt
 eco_restore_guides $kept
+# The global route routes the held base nets too, and where they fill the cells a changed net goes round
+# them: such a net takes its pins' box instead
+eco1_direct_guides $changed Metal2 TopMetal1 $eco1_detour_factor $eco1_detour_allowance
 detailed_route -output_drc $reports/${eco_output}_drc.rpt
 set snapshot [eco_snapshot]
 set antenna_stage $eco_output

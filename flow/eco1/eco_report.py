@@ -54,6 +54,19 @@ def decode(net):
     return steps, lengths
 
 
+# Half the perimeter of the box round a net's pins, in database units
+def pin_span(net):
+    points = []
+    for term in list(net.getITerms()) + list(net.getBTerms()):
+        box = term.getBBox()
+        points.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
+    if len(points) < 2:
+        return None
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base-db", required=True)
@@ -81,6 +94,7 @@ def main():
     rerouted = []
     layer_length = Counter()
     layer_nets = Counter()
+    detours = []
     for net in eco.getNets():
         if net.isSpecial():
             continue
@@ -94,6 +108,12 @@ def main():
         for layer, length in lengths.items():
             layer_length[layer] += length
             layer_nets[layer] += 1
+        # A detour, in the terms of the ECO's route: a wire longer than twice the pins' half
+        # perimeter and 100 um
+        span = pin_span(net)
+        wire = sum(lengths.values())
+        if span is not None and wire > 2 * span + 100 * eco.getDbUnitsPerMicron():
+            detours.append((wire, span, net.getName()))
 
     lines = ["Functional ECO against its base", ""]
     lines.append(f"Cells added (fill aside): {sum(added.values())}")
@@ -105,6 +125,12 @@ def main():
     lines.append(f"  {'layer':12s} {'nets':>6s} {'wire_um':>10s}")
     for layer in sorted(layer_nets, key=lambda name: (name.startswith(('Via', 'TopVia', 'via')), name)):
         lines.append(f"  {layer:12s} {layer_nets[layer]:6d} {layer_length[layer] / 1000:10.1f}")
+    units = eco.getDbUnitsPerMicron()
+    lines.append("")
+    lines.append(f"Nets with new or changed wires longer than twice their pins' half perimeter and 100 um: {len(detours)}")
+    lines.append(f"  {'net':48s} {'wire_um':>9s} {'pins_um':>9s}")
+    for wire, span, name in sorted(detours, reverse=True):
+        lines.append(f"  {name:48s} {wire / units:9.1f} {span / units:9.1f}")
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
