@@ -85,6 +85,30 @@ checks had given a result: 25 passed, DRC among them (3 of 3 decks), and
          note: 80 registers of the final netlist have no partner: g_bank[0].u_bank_stage.u_fifo.head_select[0], ...
 
 R10's sign-off passed the same check on the same databases with 7 of 7
-items (``r10_reports.txt``), so the check has changed since. The failure is
-not yet examined, and it stands in ``signoff/pending``. The session's end
-stops the run before its verdict.
+items (``r10_reports.txt``). The run went on to its verdict, SIGNOFF FAIL
+with 30 checks passed and ``rtl`` failed. Its ``rtl`` folder holds two
+readings of the RTL, the second an hour after the first and with Yosys's
+coarse optimisation, which merges and renames registers, and 3,175 of the
+3,564 points that it lists are registers without a partner.
+
+The same check alone (``--only rtl``, signoff 1.6d, 05:20 on 28 December)
+passed on the same build in 159 s, with the RTL read once::
+
+   PASS  rtl          7 of 7 items passed
+         note: not a full proof: 40 of 34030 compare points rest on 20000 random cycles (u_derandomizer.stage_head[0][28], ...)
+
+Why the whole run read the RTL a second time was not found. The release
+run that followed, from a clean checkout at a43e13f with the locked
+files beside it (3 jobs, 36 minutes), passed every check, ``rtl`` among
+them (7 of 7 items, 1,693 s into the run)::
+
+   PASS  lvs          10 of 10 items passed, 1232 s
+   PASS  drc          3 of 3 items passed, 1356 s
+   PASS  slack        51 of 51 items passed, 1603 s
+   PASS  rtl          7 of 7 items passed, 1693 s
+   PASS  mutants      2 of 2 items passed, 2008 s
+   figures: ... setup_slack_ns=0.059853 hold_slack_ns=0.10368 ...
+   SIGNOFF PASS fretsaw_trm: 31 passed; not applicable: frozen, levels, faults
+
+So release 1.0's block, rebuilt from an empty build folder in R13, is signed
+off again under signoff 1.6d.

@@ -350,6 +350,16 @@ A dash marks a figure that was not measured at that stage.
      - 0
      - 1,367,484
      - ``e3_eco1.rst``
+   * - E4
+     - 6ae485f
+     - GDS, E3's ECO with detoured nets guided over their pins' box: 408 cells added, 1,141 nets with new or changed wires
+     - 0.000/0
+     - 0.045/0
+     - 0.102
+     - \-
+     - 0
+     - 1,367,452
+     - ``e4_eco1.rst``
    * - E1
      - 63fa2e5
      - GDS, the chip identifier ECO on R10's finished block
@@ -464,6 +474,10 @@ E3 is the ECO with the chip identifier and the four repairs on R13's
 finished block (``e3_eco1.rst``), with the antenna stage that it needed
 added to the flow. Its row gives the ECO's final report. The setup miss is
 on two of the patch's nets in bank 4's matcher, routed on long detours.
+
+E4 is E3's ECO again, with each changed net whose global-route guides
+detoured guided over its pins' box (``e4_eco1.rst``). Its row gives the
+ECO's final report.
 
 E1 is the chip identifier ECO on R10's finished block (``eco1.rst``): 268
 cells added in free sites, no base cell moved, 629 nets routed again. Its

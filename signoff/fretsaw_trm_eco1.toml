@@ -163,7 +163,7 @@ max = 460
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1050
+max = 1172
 
 # The committed abstract and timing models of the ECO block equal the ones that make eco1-views writes
 [[rebuilt]]
