@@ -364,9 +364,11 @@ of two settings words.
 
 The release 1.1 block is release 1.0's routed block with the change added by
 an ECO, with no base cell moved or removed. Its pins are exactly those of
-release 1.0, and so is the pin table. The ECO block with the repairs is not
-laid out yet. The abstract and timing models in ``views/eco1`` are those of
-run E1, whose ECO carried the chip identifier alone (``runs/eco1.rst``).
+release 1.0, and so is the pin table. The abstract and timing models in
+``views/eco1`` are those of the ECO block with the chip identifier and the
+repairs (run E4, ``runs/e4_eco1.rst``). Its worst setup slack is 0.045 ns
+and its worst hold slack 0.102 ns, against 0.060 ns and 0.104 ns in release
+1.0.
 
 Rebuilding the views
 --------------------

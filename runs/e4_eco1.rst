@@ -116,3 +116,26 @@ patch that stays out of the full box. The plan now derives the goal from
 E3's ratio (58%) and E2c's 742 nets, as 1,172 (*fretsaw-TRM plan*, section
 First ECO). The goal was set after E3 and E4 had missed 1,050, and E4's
 count lies 3% under it.
+
+The recording run (every check but lock, DRC and ``rebuilt``, 4 jobs,
+23 minutes) passed 28 checks, goals 5 of 5 among them, and wrote the ECO's
+rows of ``runs/signoff.csv``. ``make eco1-views`` wrote the views now in
+``views/eco1``, and ``make eco1-checks`` passed 14 of 14 own checks, each
+fault run failing as it must. The release run from a clean checkout at
+33055b3, with the locked files beside it (4 jobs, 26 minutes), gave::
+
+   PASS  drc          3 of 3 items passed, 983 s
+   PASS  lvs          10 of 10 items passed, 1426 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fretsaw_trm_eco1: 32 passed; not applicable: levels, faults
+
+The full excerpts are in ``e4_reports.txt``.
+
+What it decided
+---------------
+
+* The ECO's functional stage keeps the detour guides, and the ECO block of
+  E4 is release 1.1's.
+* ``make signoff`` in one run from a clean checkout and an empty build
+  folder has not run on release 1.1; E4 ran the ECO's stages on R13's build.
