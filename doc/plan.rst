@@ -796,10 +796,8 @@ the 23 patch nets that E2c left over the ratio, and 3% more.
 ``nets_rerouted`` may reach 1,172, the 742 nets that E2c routed and 58% more
 for the neighbours that the detailed router moves. That ratio is run E3's,
 the first layout of this patch on the finished block, which routed 731 nets
-and changed the wires of 1,153. E2c's base was not finished, so it could not
-count the neighbours. A first goal of 1,050 took E1's ratio of 40%, from a
-patch of 268 cells that stays out of the full box under bank 4's SRAM, and
-both E3 and E4 missed it. ``cells_moved`` stays 0. These limits stand
+and changed the wires of 1,153, since E2c's unfinished base could not count
+the neighbours. ``cells_moved`` stays 0. These limits stand
 in ``signoff/fretsaw_trm_eco1.toml``, with the ``[frozen]`` table that holds
 ports, pins, pin order, outline, placement and clock trees to the base. The
 82 cells that drive nothing after the patch stay where they
@@ -827,17 +825,14 @@ back for every other net, as in the routed ECO stage.
 
 That global route routes the held base nets too, since the router needs
 their demand, and their new routes fill the crowded cells as the base's did.
-A changed net between two close cells there goes round them: in run E3,
-``eco1_net_90`` took 1,136 um of wire for two pins 128 um apart under bank
-4's SRAM, and with two more such nets it cost its path 3.2 ns. A smaller
-global-route reserve does not cure it: at 0.2 on Metal2 and 0.15 on Metal3
-in place of 0.5 and 0.3, 15 nets still went round, ``eco1_net_90`` and
-12 others of them the same (a trial of run E4, stopped in detailed
-routing). The stage
-therefore measures each changed net's guides after the global route, and a
-net whose guides run longer than twice its pins' half perimeter and 100 um
-gets guides over its pins' bounding box instead, one global-route cell wider
-all round, on Metal2 to TopMetal1, with its pins' own cells on Metal1
+A changed net between two close cells there goes round them, and in run E3
+three such nets under bank 4's SRAM, one of them 1,136 um long for pins
+128 um apart, cost their path 3.2 ns. A smaller global-route reserve left
+them detoured (``runs/e4_eco1.rst``). The stage therefore measures each
+changed net's guides after the global route, and a net whose guides run
+longer than twice its pins' half perimeter and 100 um gets guides over its
+pins' bounding box instead, one global-route cell wider all round, on
+Metal2 to TopMetal1, with its pins' own cells on Metal1
 (``flow/eco1/eco1_guides.tcl``). The detailed router then takes the short
 way through the crowd and moves the neighbours that it must.
 
