@@ -132,6 +132,17 @@ fault run failing as it must. The release run from a clean checkout at
 
 The full excerpts are in ``e4_reports.txt``.
 
+Repeat from the committed files
+-------------------------------
+
+Run E4b ran ``make eco1-finish`` in a fresh clone at 745e420 on a copy of
+R13's base build, from 08:10 to 09:35 on 28 December. It synthesised the
+patched RTL again and ran every ECO stage. Every saved stage equals E4's
+byte for byte: ``1_synth.v`` 2a79196b..., ``6_5_eco1_patch`` 06f8bd06...,
+``6_5_eco1_shift`` d6519b70..., ``6_5_eco1`` 7e3759c2..., ``6_final.odb``
+163f66e1... and ``6_final.v`` c0140311.... The committed functional
+stage therefore gives E4's block, although E4 ran it from a copy.
+
 What it decided
 ---------------
 

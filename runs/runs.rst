@@ -477,7 +477,8 @@ on two of the patch's nets in bank 4's matcher, routed on long detours.
 
 E4 is E3's ECO again, with each changed net whose global-route guides
 detoured guided over its pins' box (``e4_eco1.rst``). Its row gives the
-ECO's final report.
+ECO's final report. E4b, ``make eco1-finish`` from a fresh clone at 745e420,
+repeated E4's databases byte for byte, so it has no row of its own.
 
 E1 is the chip identifier ECO on R10's finished block (``eco1.rst``): 268
 cells added in free sites, no base cell moved, 629 nets routed again. Its
