@@ -357,8 +357,8 @@ review*, rows X1 to X4). A ring-overflow or double-error flag pending at an
 over-age event now goes out with the next searched event. A searched event
 near the age limit keeps the hit at its window start. After a fast reset with
 ``hclk`` stopped, that domain's settings stay 0 until ``hclk`` runs again, and
-with ``hclk`` running its first exchange loads the settings within 73 ns of
-the reset's end, against 22 ns in release 1.0. ``hresetn`` no longer reloads
+with ``hclk`` running its first exchange loads the settings within the 110 ns
+that the interface specification gives. ``hresetn`` no longer reloads
 a transfer word while a fast domain takes it, so no domain ever holds a mix
 of two settings words.
 

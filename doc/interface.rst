@@ -558,9 +558,9 @@ from a reset that has just ended must not clear a pointer that the read side
 is using again. Hits and triggers that arrive while ``clk_core``'s reset holds
 the FIFOs are dropped and counted as at a full FIFO. The hold ends about
 three ``clk_hit`` cycles after the ``rst_core_n`` pin rises, which can be
-before ``clk_core``'s logic leaves reset, and what the FIFOs take from then on
-is kept. No register shows it, so allow 100 ns after the pin rises before you
-count on hits and accepts being kept.
+before ``clk_core``'s logic leaves reset. No register shows it, so allow
+100 ns after the pin rises and after ``clk_core``'s logic leaves reset before
+you count on hits and accepts being kept.
 
 During a reset of ``clk_hit`` or ``clk_core`` logic, reads of that domain's
 counters return 0 with an OKAY response, and writes complete normally and are

@@ -729,11 +729,15 @@ while a fast domain took them
 A port's answer after its reset waits for its request synchronizer to show the
 level, in its third cycle. With the hold, the next toggle comes once the
 register domain's own bridge shows the reset ended. The first exchange after
-a fast reset with ``hclk`` running then loads settings at most 68.6 ns
+a fast reset alone with ``hclk`` running then loads settings at most 68.6 ns
 (``clk_hit``) and 72.7 ns (``clk_core``) after the domain leaves reset, in the
 worst of 160 release phases of ``make settings-race`` (commit 11e2af9). A late synchronizer in
 ``hclk`` and one in the port add 20 ns and a fast cycle, which stays within
-the specification's 110 ns. The hold starts only once a domain has been seen
+the specification's 110 ns. The worst case is a fast reset during which
+``hresetn`` came. The register side has then not seen the domain running
+since ``hresetn``, so it does not hold the request low, and the port's answer
+without taking settings costs a round trip before the first exchange, still
+within the specification's 110 ns. The hold starts only once a domain has been seen
 running since ``hresetn``, because the bridges read a reset for two cycles
 after it, and a hold then would delay the first exchange after ``hresetn``.
 
