@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import json
 import os
+import random
 import re
 import shutil
 import subprocess
@@ -65,6 +66,89 @@ def delayed_copy(build, paths):
     return [copy if path == top else path for path in paths]
 
 
+def blank_comments(text):
+    """Text with its comments turned into spaces, so that offsets still match."""
+    return re.sub(r"//[^\n]*|/\*.*?\*/", lambda match: re.sub(r"[^\n]", " ", match.group(0)), text, flags=re.DOTALL)
+
+
+def block_end(code, start):
+    depth = 0
+    for match in re.compile(r"\b(begin|end)\b").finditer(code, start):
+        depth += 1 if match.group(1) == "begin" else -1
+        if depth == 0:
+            return match.end()
+    return None
+
+
+def gate_delay_copy(build, paths, seed):
+    """Copy of ahb_regs.sv whose transfer register load sees hresetn fall 3 ns late and each settings bit
+    through its own delay of 0 to 2.9 ns."""
+    regs = next((path for path in paths if os.path.basename(path) == "ahb_regs.sv"), None)
+    if regs is None:
+        sys.exit("no ahb_regs.sv among the block sources")
+    with open(regs) as handle:
+        text = handle.read()
+    code = blank_comments(text)
+
+    # find the transfer register load
+    blocks = []
+    for match in re.finditer(r"\balways_ff\b[^;]*?\bbegin\b", code):
+        end = block_end(code, match.end() - len("begin"))
+        body = code[match.start():end] if end else ""
+        if re.search(r"\bhit_transfer\s*<=", body) and re.search(r"\bcore_transfer\s*<=", body):
+            blocks.append((code.rfind("\n", 0, match.start()) + 1, end))
+    if len(blocks) != 1:
+        sys.exit(f"{regs}: {len(blocks)} always_ff blocks load both hit_transfer and core_transfer, 1 expected")
+    start, end = blocks[0]
+    block = text[start:end]
+
+    # settings registers read by the load
+    sources = []
+    for expression in re.findall(r"<=\s*([^;]*);", blank_comments(block)):
+        for name in re.findall(r"\b[A-Za-z_]\w*\b", expression):
+            if name not in sources:
+                sources.append(name)
+    if not sources:
+        sys.exit(f"{regs}: the transfer register load reads no register")
+    widths = {}
+    for name in sources:
+        declared = re.findall(rf"^\s*logic\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*{name}\s*;", code, flags=re.MULTILINE)
+        if len(declared) != 1:
+            sys.exit(f"{regs}: {name} is read by the transfer register load but not declared once as logic")
+        high, low = declared[0]
+        widths[name] = abs(int(high) - int(low)) + 1 if high else 1
+
+    # replace the reset and the settings in the load only
+    block, resets = re.subn(r"\bhresetn\b", "hresetn_at_gate", block)
+    read = re.compile(r"\b(" + "|".join(sources) + r")\b")
+    block = re.sub(r"(<=)([^;]*)", lambda match: match.group(1) + read.sub(r"\g<1>_at_gate", match.group(2)), block)
+    print(f"gate delay: {resets} references to hresetn in the transfer register load delayed by 3 ns, "
+          f"settings read there: {', '.join(sources)}")
+
+    # Draw the bit delays in 0.1 ns steps, as the bench does for the transfer bits. A transport delay per bit
+    # is used, because an inertial one would swallow a write that is followed by a reset within the delay.
+    draw = random.Random(seed)
+    lines = ["  // delayed reset and settings at the transfer register load",
+             "  wire hresetn_at_gate;", "", "  assign #(0, 3) hresetn_at_gate = hresetn;", ""]
+    largest = 0.0
+    for name in sources:
+        vector = f"[{widths[name] - 1}:0] " if widths[name] > 1 else ""
+        lines.append(f"  logic {vector}{name}_at_gate;")
+        for bit in range(widths[name]):
+            delay = draw.randint(0, 29) / 10.0
+            largest = max(largest, delay)
+            select = f"[{bit}]" if widths[name] > 1 else ""
+            lines.append(f"  always @({name}{select}) {name}_at_gate{select} <= #{delay:.1f} {name}{select};")
+        lines.append("")
+    print(f"gate delay: settings bits delayed by 0 to {largest:.1f} ns, seed {seed}")
+
+    # The kit's models set 1ns/10ps for the sources that follow them, so the copy names the same unit.
+    copy = os.path.join(build, "ahb_regs_gate_delay.sv")
+    with open(copy, "w") as handle:
+        handle.write("`timescale 1ns/10ps\n" + text[:start] + "\n".join(lines) + "\n" + block + text[end:])
+    return [copy if path == regs else path for path in paths]
+
+
 def compile_bench(build, name, paths, defines):
     output = os.path.join(build, name + ".vvp")
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-I", ROOT, "-s", "settings_race_tb", "-o", output]
@@ -115,7 +199,10 @@ def main():
     parser.add_argument("--expect-race", action="store_true",
                         help="succeed only if the hresetn sweep shows a take within 5 ns of a change with zero delay "
                              "and mixed settings with delayed transfer bits")
-    parser.add_argument("--skew-seed", type=int, default=1, help="seed of the transfer bit delays")
+    parser.add_argument("--expect-gate-race", action="store_true",
+                        help="run only the gate delay build and succeed only if its hresetn sweep shows mixed "
+                             "settings or a take within 5 ns of a change")
+    parser.add_argument("--skew-seed", type=int, default=1, help="seed of the transfer bit and settings bit delays")
     parser.add_argument("--plusargs", default="", help="more plusargs for every run, with spaces")
     parser.add_argument("-j", "--jobs", type=int, default=3)
     args = parser.parse_args()
@@ -126,16 +213,18 @@ def main():
     paths = sources(args.design_json, args.rtl)
     print(f"settings race: block sources from {os.path.dirname(paths[-1])}")
 
-    # build with zero delay and with delayed transfer bits
-    plain = compile_bench(build, "plain", paths, [])
-    delayed = compile_bench(build, "delayed", delayed_copy(build, paths), ["SKEWED_TRANSFER"])
-
+    # build with zero delay, with delayed transfer bits and with a late reset at the transfer register load
     extra = args.plusargs.split()
-    runs = {
-        "hresetn": (plain, ["+only=hresetn"] + extra),
-        "hresetn_delayed": (delayed, ["+only=hresetn", f"+skew_seed={args.skew_seed}"] + extra),
-        "first_exchange": (plain, ["+only=first"] + extra),
-    }
+    runs = {}
+    if not args.expect_gate_race:
+        plain = compile_bench(build, "plain", paths, [])
+        delayed = compile_bench(build, "delayed", delayed_copy(build, paths), ["SKEWED_TRANSFER"])
+        runs["hresetn"] = (plain, ["+only=hresetn"] + extra)
+        runs["hresetn_delayed"] = (delayed, ["+only=hresetn", f"+skew_seed={args.skew_seed}"] + extra)
+        runs["first_exchange"] = (plain, ["+only=first"] + extra)
+    if not args.expect_race or args.expect_gate_race:
+        gate = compile_bench(build, "gate_delay", gate_delay_copy(build, paths, args.skew_seed), ["GATE_DELAY"])
+        runs["hresetn_gate_delay"] = (gate, ["+only=hresetn"] + extra)
     start = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {name: pool.submit(run_one, name, vvp, os.path.join(build, name + ".log"), plusargs)
@@ -144,11 +233,8 @@ def main():
 
     # one line per test
     print()
-    lines = {
-        "hresetn": verdict(results["hresetn"]["lines"], "HRESETN RACE"),
-        "hresetn_delayed": verdict(results["hresetn_delayed"]["lines"], "HRESETN RACE"),
-        "first_exchange": verdict(results["first_exchange"]["lines"], "FIRST EXCHANGE"),
-    }
+    lines = {name: verdict(result["lines"], "FIRST EXCHANGE" if name == "first_exchange" else "HRESETN RACE")
+             for name, result in results.items()}
     passed = {}
     for name, result in results.items():
         last = verdict(result["lines"], "SETTINGS")
@@ -156,6 +242,17 @@ def main():
         print(f"{name}: {lines[name]} ({result['seconds']:.0f} s)")
     print(f"settings race: {time.monotonic() - start:.0f} s of simulation, logs in {build}")
 
+    if args.expect_gate_race:
+        gate_lines = results["hresetn_gate_delay"]["lines"]
+        race = any(" took its transfer word " in line for line in gate_lines)
+        mix = any(line.startswith("SETTINGS FAIL: ") and " holds " in line and " after a take " in line
+                  for line in gate_lines)
+        if (race or mix) and not passed["hresetn_gate_delay"]:
+            print(f"SETTINGS GATE RACE SHOWN: mixed settings {'seen' if mix else 'not seen'}, "
+                  f"takes within 5 ns {'seen' if race else 'not seen'}")
+            return 0
+        print("SETTINGS GATE RACE MISSED: no mixed settings and no take within 5 ns with the late reset at the load")
+        return 1
     if args.expect_race:
         race = any(" took its transfer word " in line for line in results["hresetn"]["lines"])
         mix = any(line.startswith("SETTINGS FAIL: ") and " holds " in line and " after a take " in line

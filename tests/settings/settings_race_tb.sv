@@ -553,6 +553,8 @@ module settings_race_tb;
     if (only == "" || only == "hresetn")
 `ifdef SKEWED_TRANSFER
       sweep_hresetn(", transfer bits delayed");
+`elsif GATE_DELAY
+      sweep_hresetn(", hresetn late at the transfer load");
 `else
       sweep_hresetn("");
 `endif
