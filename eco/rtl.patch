@@ -1,5 +1,5 @@
 diff --git a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
-index 0c2271d..c1555b1 100644
+index 0c2271d..4155ddf 100644
 --- a/rtl/ahb_regs.sv
 +++ b/rtl/ahb_regs.sv
 @@ -23,7 +23,7 @@ module ahb_regs (
@@ -19,15 +19,53 @@ index 0c2271d..c1555b1 100644
    localparam logic [9:0] HITS_DROPPED_STAGING = 10'h008;
    localparam logic [9:0] TRAILING_UNPAIRED    = 10'h009;
    localparam logic [9:0] TRIGGERS_ACCEPTED    = 10'h00A;
-@@ -74,6 +75,7 @@ module ahb_regs (
+@@ -49,6 +50,23 @@ module ahb_regs (
+   assign hreadyout = 1'b1;
+   assign hresp     = 1'b0;
+ 
++  // The settings exchange runs on a copy of hresetn whose assertion is
++  // synchronized to hclk, so that the address phase, the settings
++  // registers, the requests and the synchronized acknowledges clear just
++  // after one hclk edge and a transfer register loads at an edge only a word
++  // that the registers held, and only when its exchange has closed. Its
++  // release is hresetn's own, at the same edge.
++  logic run_stage1;
++  logic run_stage2;
++  logic run_n;
++
++  always_ff @(posedge hclk) begin
++    run_stage1 <= hresetn;
++    run_stage2 <= run_stage1;
++  end
++
++  assign run_n = run_stage2 | hresetn;
++
+   // register the address phase
+   logic       address_phase;
+   logic       data_write;
+@@ -56,8 +74,8 @@ module ahb_regs (
+ 
+   assign address_phase = hsel & hready & htrans[1];
+ 
+-  always_ff @(posedge hclk or negedge hresetn) begin
+-    if (!hresetn) begin
++  always_ff @(posedge hclk or negedge run_n) begin
++    if (!run_n) begin
+       data_write   <= 1'b0;
+       data_address <= '0;
+     end else begin
+@@ -74,14 +92,16 @@ module ahb_regs (
    logic [10:0] latency;
    logic [7:0]  window_offset;
    logic [9:0]  window_width;
 +  logic [5:0]  chip_id;
  
-   always_ff @(posedge hclk or negedge hresetn) begin
-     if (!hresetn) begin
-@@ -82,6 +84,7 @@ module ahb_regs (
+-  always_ff @(posedge hclk or negedge hresetn) begin
+-    if (!hresetn) begin
++  always_ff @(posedge hclk or negedge run_n) begin
++    if (!run_n) begin
+       control_enable <= 1'b0;
+       channel_enable <= '0;
        latency        <= '0;
        window_offset  <= '0;
        window_width   <= '0;
@@ -35,7 +73,7 @@ index 0c2271d..c1555b1 100644
      end else if (data_write) begin
        case (data_address)
          CONTROL:        control_enable <= hwdata[0];
-@@ -89,6 +92,7 @@ module ahb_regs (
+@@ -89,6 +109,7 @@ module ahb_regs (
          LATENCY:        latency        <= hwdata[10:0];
          WINDOW_OFFSET:  window_offset  <= hwdata[7:0];
          WINDOW_WIDTH:   window_width   <= hwdata[9:0];
@@ -43,7 +81,25 @@ index 0c2271d..c1555b1 100644
          default:        ;
        endcase
      end
-@@ -137,30 +141,56 @@ module ahb_regs (
+@@ -102,7 +123,7 @@ module ahb_regs (
+ 
+   sync_2ff u_hit_acknowledge_sync (
+     .clk   (hclk),
+-    .rst_n (hresetn),
++    .rst_n (run_n),
+     .d     (hit_acknowledge),
+     .q     (hit_acknowledge_seen)
+   );
+@@ -116,7 +137,7 @@ module ahb_regs (
+ 
+   sync_2ff u_core_acknowledge_sync (
+     .clk   (hclk),
+-    .rst_n (hresetn),
++    .rst_n (run_n),
+     .d     (core_acknowledge),
+     .q     (core_acknowledge_seen)
+   );
+@@ -137,30 +158,56 @@ module ahb_regs (
    assign hit_exchange_closed  = hit_request == hit_acknowledge_seen;
    assign core_exchange_closed = core_request == core_acknowledge_seen;
  
@@ -54,8 +110,8 @@ index 0c2271d..c1555b1 100644
 +  logic hit_seen_running;
 +  logic core_seen_running;
 +
-+  always_ff @(posedge hclk or negedge hresetn) begin
-+    if (!hresetn) begin
++  always_ff @(posedge hclk or negedge run_n) begin
++    if (!run_n) begin
 +      hit_seen_running  <= 1'b0;
 +      core_seen_running <= 1'b0;
 +    end else begin
@@ -69,8 +125,10 @@ index 0c2271d..c1555b1 100644
 +  end
 +
    // toggle the requests
-   always_ff @(posedge hclk or negedge hresetn) begin
-     if (!hresetn) begin
+-  always_ff @(posedge hclk or negedge hresetn) begin
+-    if (!hresetn) begin
++  always_ff @(posedge hclk or negedge run_n) begin
++    if (!run_n) begin
        hit_request  <= 1'b0;
        core_request <= 1'b0;
      end else begin
@@ -92,23 +150,23 @@ index 0c2271d..c1555b1 100644
 -  // The transfer registers have no reset, so a fast domain that answers an
 -  // exchange while hresetn asserts still samples a stable value. They are
 -  // loaded before the first request toggle after reset.
-+  // The transfer registers have no reset and hold while hresetn is low,
-+  // because the request drops as the reset asserts and a fast domain takes
-+  // the word in answer. They are loaded with the first request toggle after
-+  // the reset.
++  // The transfer registers have no reset and hold while run_n is low,
++  // because the request drops as run_n asserts and a fast domain takes the
++  // word in answer. They are loaded with the first request toggle after the
++  // reset.
    always_ff @(posedge hclk) begin
 -    if (hit_exchange_closed) begin
-+    if (hit_exchange_closed && hresetn) begin
++    if (hit_exchange_closed && run_n) begin
        hit_transfer <= {control_enable, channel_enable};
      end
 -    if (core_exchange_closed) begin
 -      core_transfer <= {latency, window_offset, window_width};
-+    if (core_exchange_closed && hresetn) begin
++    if (core_exchange_closed && run_n) begin
 +      core_transfer <= {chip_id, latency, window_offset, window_width};
      end
    end
  
-@@ -202,6 +232,7 @@ module ahb_regs (
+@@ -202,6 +249,7 @@ module ahb_regs (
        WINDOW_OFFSET:        hrdata[7:0]  = window_offset;
        WINDOW_WIDTH:         hrdata[9:0]  = window_width;
        STATUS:               hrdata[3:0]  = {core_loaded_seen, hit_loaded_seen, core_in_reset, hit_in_reset};

@@ -139,7 +139,7 @@ ECO_BLOCK_CHECKS := clock-check scan-sim scan-sim-fault occ-sim-sdf occ-sim-sdf-
 ECO_SOURCE_CHECKS := xprop xprop-fault latency
 ECO_CHECK_ORDER := clock-check clock-check-fault scan-sim scan-sim-fault occ-sim-sdf occ-sim-sdf-fault \
 	crossings-table crossings-table-fault xprop xprop-fault latency latency-netlist settings-race \
-	settings-race-fault
+	settings-race-fault settings-race-gate-fault
 
 # The base rules run on the ECO block in a make of their own, with their build folders under
 # $(ECO_CHECKS). Each ECO stage file that a base rule names is marked old, since the base rules
@@ -150,11 +150,14 @@ ECO_MAKE_FLAGS = --no-print-directory $(ECO_OLD) BUILD=$(ECO_CHECKS) RESULTS=$(E
 	NETLIST=$(ECO_RESULTS)/6_final.v SCAN_REPORT=$(ECO_REPORTS)/scan_chains.rpt
 
 .PHONY: eco1-final eco1-checks eco1-views eco1-pin-table eco1-pin-table-fault eco1-clock-check-fault \
-	$(addprefix eco1-,$(ECO_BLOCK_CHECKS) $(ECO_SOURCE_CHECKS)) eco1-settings-race eco1-settings-race-fault
+	$(addprefix eco1-,$(ECO_BLOCK_CHECKS) $(ECO_SOURCE_CHECKS)) eco1-settings-race eco1-settings-race-fault \
+	eco1-settings-race-gate-fault
 
-# The settings exchange bench runs on the patched sources, and its fault check on release 1.0's
+# The settings exchange bench runs on the patched sources, and its fault checks on release 1.0's and on the
+# patched sources without the synchronized clear of the exchange
 eco1-settings-race: settings-race
 eco1-settings-race-fault: settings-race-fault
+eco1-settings-race-gate-fault: settings-race-gate-fault
 
 # The finished ECO block is read where it is and never built from here
 eco1-final:
