@@ -371,6 +371,11 @@ its sign-off. Release 1.1's ECO repairs them.
      - ``hresetn`` reloaded the transfer words while a fast domain took them,
        so a domain could hold a mix of two settings words.
      - high
-     - The transfer registers hold while ``hresetn`` is low.
+     - The ``hclk`` side of both exchanges clears on a copy of ``hresetn``
+       whose assertion is synchronized to ``hclk``, and the transfer
+       registers hold while it is low.
      - ``make settings-race``: ``hresetn`` at 320 phases of both exchanges, no
-       take within 5 ns of a change, also with the transfer bits delayed.
+       take within 5 ns of a change and no mixed settings, also with the
+       transfer bits delayed and with ``hresetn`` 3 ns late at the transfer
+       registers' load condition (``make settings-race-gate-fault`` shows
+       the mixed words without the synchronized clear).

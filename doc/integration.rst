@@ -358,15 +358,20 @@ over-age event now goes out with the next searched event. A searched event
 near the age limit keeps the hit at its window start. After a fast reset with
 ``hclk`` stopped, that domain's settings stay 0 until ``hclk`` runs again, and
 with ``hclk`` running its first exchange loads the settings within the 110 ns
-that the interface specification gives. ``hresetn`` no longer reloads
-a transfer word while a fast domain takes it, so no domain ever holds a mix
-of two settings words.
+that the interface specification gives. ``hresetn`` clears the settings
+registers and the ``hclk`` side of both exchanges just after the second
+``hclk`` edge after it asserts, and no transfer word changes while a fast
+domain can take it, so no domain ever holds a mix of two settings words.
+That part of the reset needs ``hclk`` running for the reset's minimum length
+of 2 cycles.
 
 The release 1.1 block is release 1.0's routed block with the change added by
 an ECO, with no base cell moved or removed. Its pins are exactly those of
 release 1.0, and so is the pin table. The abstract and timing models in
-``views/eco1`` are those of the ECO block with the chip identifier and the
-repairs (run E4, ``runs/e4_eco1.rst``). Its worst setup slack is 0.045 ns
+``views/eco1`` are those of run E4's ECO block (``runs/e4_eco1.rst``), which
+has the chip identifier and the repairs but not yet the synchronized clear of
+the exchange, so they are not the views of release 1.1 as it now stands. The
+pins are the same. That block's worst setup slack is 0.045 ns
 and its worst hold slack 0.102 ns, against 0.060 ns and 0.104 ns in release
 1.0.
 

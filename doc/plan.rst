@@ -722,8 +722,9 @@ After a fast reset with ``hclk`` stopped,  The port answers the request level th
 a port took the old settings               reset without taking settings, and ``hclk`` holds a request low
                                            while its domain is in reset, so that the first exchange after
                                            a fast reset is one toggle away
-``hresetn`` reloaded the transfer words    The transfer registers hold while ``hresetn`` is low
-while a fast domain took them
+``hresetn`` reloaded the transfer words    The ``hclk`` side of both exchanges clears on a copy of
+while a fast domain took them              ``hresetn`` whose assertion is synchronized to ``hclk``, and
+                                           the transfer registers hold while it is low
 ========================================== =============================================================
 
 A port's answer after its reset waits for its request synchronizer to show the
@@ -740,6 +741,28 @@ without taking settings costs a round trip before the first exchange, still
 within the specification's 110 ns. The hold starts only once a domain has been seen
 running since ``hresetn``, because the bridges read a reset for two cycles
 after it, and a hold then would delay the first exchange after ``hresetn``.
+
+The constraints bound the asserting ``hresetn`` only by its 5 ns
+``set_max_delay``, so it can clear some registers several nanoseconds before
+it reaches others. A transfer register that loads at an edge inside that
+spread takes a word that is partly cleared, and a load condition that the
+reset itself opens can change a word while a fast domain takes it. In
+``ahb_regs`` the address phase, the settings registers, the requests, the
+running flags and both acknowledge synchronizers therefore clear on
+``run_n``, which falls just after the second ``hclk`` edge after the reset
+asserts (a two-flop synchronizer with no reset) and rises with the register
+reset itself, so the first exchange after ``hresetn`` comes at the same edge
+as before. Each transfer register loads only while ``run_n`` is high. Every
+input of a transfer register and of its load condition then changes only
+just after an ``hclk`` edge, and none depends on the order in which the
+asserting reset reaches the flip-flops. What remains is that the fall of
+``run_n`` must reach every clear it drives well within an ``hclk`` period.
+It takes the same buffers as the release, whose recovery check sign-off
+times, and its path into each transfer register's load condition is a timed
+register-to-register path; the clear's own delay through a flip-flop is not
+a timed check. The exchange side clears only with ``hclk`` running, at its
+second edge after the reset asserts, which the 2-cycle minimum length of
+``hresetn`` covers.
 
 The change adds 36 registers: ``u_ahb_regs.chip_id[5:0]``,
 ``u_ahb_regs.core_transfer[34:29]``, ``u_settings_core.settings[34:29]``,
