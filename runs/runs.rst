@@ -360,6 +360,16 @@ A dash marks a figure that was not measured at that stage.
      - 0
      - 1,367,452
      - ``e4_eco1.rst``
+   * - E5
+     - 3858f27
+     - the functional stage's detailed route of the ECO with the exchange's synchronized clear on R13's finished block, stopped unfinished: 286 cells added by the patch, 782 nets to route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``e5_eco1.rst``
    * - E1
      - 63fa2e5
      - GDS, the chip identifier ECO on R10's finished block
@@ -479,6 +489,10 @@ E4 is E3's ECO again, with each changed net whose global-route guides
 detoured guided over its pins' box (``e4_eco1.rst``). Its row gives the
 ECO's final report. E4b, ``make eco1-finish`` from a fresh clone at 745e420,
 repeated E4's databases byte for byte, so it has no row of its own.
+
+E5 is the ECO of commit 3858f27, which adds the clear of the settings
+exchange on ``run_n`` to E4's patch (``e5_eco1.rst``). It was stopped in the
+functional stage's detailed route, so its row has no figures.
 
 E1 is the chip identifier ECO on R10's finished block (``eco1.rst``): 268
 cells added in free sites, no base cell moved, 629 nets routed again. Its
