@@ -764,10 +764,11 @@ a timed check. The exchange side clears only with ``hclk`` running, at its
 second edge after the reset asserts, which the 2-cycle minimum length of
 ``hresetn`` covers.
 
-The change adds 36 registers: ``u_ahb_regs.chip_id[5:0]``,
+The change adds 38 registers: ``u_ahb_regs.chip_id[5:0]``,
 ``u_ahb_regs.core_transfer[34:29]``, ``u_settings_core.settings[34:29]``,
 ``u_match_control.now_quarter[13:2]``, ``settle[1:0]`` in each settings port,
-and ``hit_seen_running`` and ``core_seen_running`` in ``ahb_regs``.
+``hit_seen_running``, ``core_seen_running``, ``run_stage1`` and ``run_stage2``
+in ``ahb_regs``.
 
 Patch netlist
 ~~~~~~~~~~~~~
@@ -814,17 +815,20 @@ New nets, and base nets touched                           279, 342
 Base cells left without a load                            82
 ========================================================= ==========
 
-The ECO's targets follow from these counts and from run E2c, which ran the
-ECO's stages on a routed copy of the base. ``cells_added`` may reach 460:
-the patch's 279 cells, the 121 that repair added in E2c (108 buffers for the
-slew and fanout of the new nets, most of them on the twelve ``now_quarter``
-nets that cross the core to all eight banks), two antenna diodes for each of
-the 23 patch nets that E2c left over the ratio, and 3% more.
-``nets_rerouted`` may reach 1,172, the 742 nets that E2c routed and 58% more
-for the neighbours that the detailed router moves. That ratio is run E3's,
-the first layout of this patch on the finished block, which routed 731 nets
-and changed the wires of 1,153, since E2c's unfinished base could not count
-the neighbours. ``cells_moved`` stays 0. These limits stand
+The ECO's targets follow from the patch stage's counts on the finished
+block and from run E2c, which ran the ECO's stages on a routed copy of the
+base. The clear on ``run_n`` made the patch larger: on R13's finished block
+its patch stage adds 286 cells, 38 of them registers, and the functional
+stage routes 782 nets (run E5), against 279 cells and 731 nets before it
+(run E4). ``cells_added`` may reach 467: the patch's 286 cells, the 121 that
+repair added in E2c (108 buffers for the slew and fanout of the new nets,
+most of them on the twelve ``now_quarter`` nets that cross the core to all
+eight banks), two antenna diodes for each of the 23 patch nets that E2c left
+over the ratio, and 3% more. ``nets_rerouted`` may reach 1,236, the 782 nets
+that the functional stage routes and 58% more for the neighbours that the
+detailed router moves. That ratio is run E3's, the first layout of the
+chip identifier and the four repairs on the finished block, which routed 731
+nets and changed the wires of 1,153. ``cells_moved`` stays 0. These limits stand
 in ``signoff/fretsaw_trm_eco1.toml``, with the ``[frozen]`` table that holds
 ports, pins, pin order, outline, placement and clock trees to the base. The
 82 cells that drive nothing after the patch stay where they

@@ -148,8 +148,8 @@ reason = "scan chain tails (whichever register the placement-ordered stitching p
 [frozen]
 start = "build/fretsaw_trm/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ahb_regs.chip_id*", "u_ahb_regs.core_transfer[29]*", "u_ahb_regs.core_transfer[30]*", "u_ahb_regs.core_transfer[31]*", "u_ahb_regs.core_transfer[32]*", "u_ahb_regs.core_transfer[33]*", "u_ahb_regs.core_transfer[34]*", "u_settings_core.settings[29]*", "u_settings_core.settings[30]*", "u_settings_core.settings[31]*", "u_settings_core.settings[32]*", "u_settings_core.settings[33]*", "u_settings_core.settings[34]*", "u_ahb_regs.hit_seen_running*", "u_ahb_regs.core_seen_running*", "u_settings_hit.settle*", "u_settings_core.settle*", "u_match_control.now_quarter*"]
-reason = "the ECO's 36 new registers, which join the clock trees of hclk, clk_hit and clk_core as new sinks"
+except = ["u_ahb_regs.chip_id*", "u_ahb_regs.core_transfer[29]*", "u_ahb_regs.core_transfer[30]*", "u_ahb_regs.core_transfer[31]*", "u_ahb_regs.core_transfer[32]*", "u_ahb_regs.core_transfer[33]*", "u_ahb_regs.core_transfer[34]*", "u_settings_core.settings[29]*", "u_settings_core.settings[30]*", "u_settings_core.settings[31]*", "u_settings_core.settings[32]*", "u_settings_core.settings[33]*", "u_settings_core.settings[34]*", "u_ahb_regs.hit_seen_running*", "u_ahb_regs.core_seen_running*", "u_settings_hit.settle*", "u_settings_core.settle*", "u_match_control.now_quarter*", "u_ahb_regs.run_stage*"]
+reason = "the ECO's 38 new registers, which join the clock trees of hclk, clk_hit and clk_core as new sinks"
 
 # The ECO's own targets (fretsaw-TRM plan, section First ECO): no base cell moves, and the change stays
 # within the patch plus the margin derived there
@@ -159,11 +159,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 460
+max = 467
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1172
+max = 1236
 
 # The committed abstract and timing models of the ECO block equal the ones that make eco1-views writes
 [[rebuilt]]
