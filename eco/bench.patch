@@ -11,7 +11,7 @@ index 71a4865..ea2db08 100644
    localparam logic [11:0] TRAILING_UNPAIRED    = 12'h024;
    localparam logic [11:0] TRIGGERS_ACCEPTED    = 12'h028;
 diff --git a/tb/fretsaw_trm_tb.sv b/tb/fretsaw_trm_tb.sv
-index c4f5235..f4199fb 100644
+index c4f5235..d530b94 100644
 --- a/tb/fretsaw_trm_tb.sv
 +++ b/tb/fretsaw_trm_tb.sv
 @@ -299,8 +299,10 @@ module fretsaw_trm_tb;
@@ -35,7 +35,113 @@ index c4f5235..f4199fb 100644
        fail($sformatf("header %08h malformed", header));
      want_mask = '0;
      for (int index = 1; index <= hit_count; index++) begin
-@@ -668,6 +670,17 @@ module fretsaw_trm_tb;
+@@ -575,6 +577,105 @@ module fretsaw_trm_tb;
+       fail($sformatf("read %03h gave %08h, expected %0d to %0d", address_word[11:0], value, low, high));
+   endtask
+ 
++  // test mode registers
++  `include "tb/fretsaw_registers.svh"
++
++  wire bus_clock = test_mode ? scan_clk : hclk;
++
++  `include "tb/fretsaw_ahb.svh"
++
++  task automatic expect_register(input string step, input logic [11:0] address, input logic [31:0] want);
++    logic [31:0] value;
++    read_register(address, value);
++    if (value !== want)
++      fail($sformatf("%s: register %03h reads %08h, expected %08h", step, address, value, want));
++  endtask
++
++  // Test mode is entered in capture and scan_en stays low throughout. In the scan-inserted netlist a
++  // shift would replace every register's state, so no expectation could cross it.
++  task automatic run_test_mode();
++    logic [11:0] settings [6] = '{CONTROL, CHANNEL_ENABLE, LATENCY, WINDOW_OFFSET, WINDOW_WIDTH, CHIP_ID};
++    logic [31:0] written [6] = '{32'hFFFF_FFFE, 32'hC35A_0F69, 32'hFFFF_F5A3, 32'hFFFF_FF4B, 32'hFFFF_FEC7,
++                                 32'hFFFF_FFED};
++    logic [31:0] fields [6] = '{32'h0000_0001, 32'hFFFF_FFFF, 32'h0000_07FF, 32'h0000_00FF, 32'h0000_03FF,
++                                32'h0000_003F};
++
++    // stop hclk low, then raise test_mode while scan_clk is low
++    $display("test mode: entry at %0.1f ns", $realtime);
++    hclk_running = 1'b0;
++    repeat (2) @(negedge scan_clk);
++    #1;
++    test_mode = 1'b1;
++    repeat (3) @(posedge scan_clk);
++
++    // Both fast domains took settings before the entry and no reset has acted since, so bits 2 and 3
++    // still read 1. Bits 0 and 1 read 0 in test mode.
++    expect_register("test mode entry", STATUS, 32'hC);
++
++    // write every RW register on scan_clk and read it back
++    $display("test mode: register writes on scan_clk");
++    foreach (settings[index])
++      write_register(settings[index], written[index]);
++    foreach (settings[index])
++      expect_register("test mode write", settings[index], written[index] & fields[index]);
++
++    // hresetn acts on the register domain directly, and the loaded bits return two cycles later
++    $display("test mode: hresetn");
++    @(posedge scan_clk);
++    #10;
++    hresetn = 1'b0;
++    repeat (2) @(posedge scan_clk);
++    #10;
++    hresetn = 1'b1;
++    repeat (3) @(posedge scan_clk);
++    foreach (settings[index])
++      expect_register("test mode hresetn", settings[index], 32'd0);
++    expect_register("test mode hresetn", STATUS, 32'hC);
++
++    // Fast resets clear their own loaded bit only, and bits 0 and 1 stay 0.
++    $display("test mode: rst_core_n and rst_hit_n");
++    @(posedge scan_clk);
++    #10;
++    rst_core_n = 1'b0;
++    repeat (3) @(posedge scan_clk);
++    expect_register("test mode rst_core_n", STATUS, 32'h4);
++    #10;
++    rst_hit_n = 1'b0;
++    repeat (3) @(posedge scan_clk);
++    expect_register("test mode rst_core_n and rst_hit_n", STATUS, 32'h0);
++
++    // Release both fast resets in the same capture. A capture gives each fast domain at most two pulses,
++    // which cannot carry a request through its synchronizer and load it, so no settings are taken.
++    rst_core_n = 1'b1;
++    rst_hit_n = 1'b1;
++    repeat (20) @(posedge scan_clk);
++    expect_register("test mode after the fast resets", STATUS, 32'h0);
++
++    // Assert every reset before test_mode falls, so link_valid stays low while the multiplexers switch.
++    $display("test mode: exit at %0.1f ns", $realtime);
++    @(posedge scan_clk);
++    #10;
++    hresetn = 1'b0;
++    rst_core_n = 1'b0;
++    rst_hit_n = 1'b0;
++    @(negedge scan_clk);
++    #1;
++    test_mode = 1'b0;
++    hclk_running = 1'b1;
++    #200;
++    hresetn = 1'b1;
++    rst_core_n = 1'b1;
++    #20;
++    rst_hit_n = 1'b1;
++
++    // Both domains reload the cleared settings within 110 ns, then STATUS shows them in functional operation.
++    #400;
++    expect_register("functional operation after test mode", STATUS, 32'hC);
++    expect_register("functional operation after test mode", CHIP_ID, 32'd0);
++    if (link_valid !== 1'b0)
++      fail($sformatf("link_valid is %b after test mode, expected 0", link_valid));
++  endtask
++
+   // reset pins
+   task automatic align_to(input int clock, input int offset_ps);
+     case (clock)
+@@ -668,6 +769,17 @@ module fretsaw_trm_tb;
              $display("clk_core stops at %0.1f ns", $realtime);
            index++;
          end
@@ -53,6 +159,15 @@ index c4f5235..f4199fb 100644
          8'h30: begin
            link_mode = int'(word[1:0]);
            ready_chance = int'(word[15:8]);
+@@ -709,6 +821,8 @@ module fretsaw_trm_tb;
+             fail($sformatf("stimulus stopped at record %0d", stimulus_index));
+           $display("%0d events checked, %0d triggers dropped at a full queue, %0d hits dropped in staging, flags seen %02h",
+                    events_seen, queue_drops, staging_missing, flags_seen);
++          if (test_name == "settings")
++            run_test_mode();
+           print_verdict();
+           $finish;
+         end
 diff --git a/tests/coverage/fretsaw_cov_tb.sv b/tests/coverage/fretsaw_cov_tb.sv
 index 313da70..7e22295 100644
 --- a/tests/coverage/fretsaw_cov_tb.sv
