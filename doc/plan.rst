@@ -873,6 +873,16 @@ held net a diode. A stage of its own (``flow/eco1/eco1_antenna.tcl``) frees
 each net that the antenna check names, and no other, gives it diodes, routes
 the changed nets again and fills the rows anew.
 
+Repair cannot buffer a new net ahead of a held base pin, and ``repair_design``
+stops at the first such net (RSZ-3006). With the clear on ``run_n`` that net
+is ``run_n`` itself, whose one gate drives the clear pins of 82 registers in
+``ahb_regs`` (run E5). A last stage (``flow/eco1/eco1_fanout.tcl``) gives
+every output of the ECO's own cells that drives more than 8 loads a tree of
+``sg13g2_buf_4`` buffers, built by halving the loads along the longer side of
+their box until each buffer takes at most 8 and placed at the middle of its
+loads, with every other cell locked. Only the tree's nets are routed again,
+and their antennas are repaired as in the antenna stage.
+
 Spare cells
 ~~~~~~~~~~~
 

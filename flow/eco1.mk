@@ -109,9 +109,16 @@ $(ECO_RESULTS)/6_5_eco1_antenna.odb: $(ECO_RESULTS)/6_5_eco1.odb flow/eco1/eco1_
 	export $(ECO_ENV) ECO_INPUT=6_5_eco1 ECO_OUTPUT=6_5_eco1_antenna; \
 		$(ECO_OPENROAD) flow/eco1/eco1_antenna.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1_antenna.log
 
-# Final views of the ECO block, as the base writes its own
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_5_eco1_antenna.odb flow/lib/final.tcl
-	export RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) FINAL_INPUT=6_5_eco1_antenna; \
+# Buffer trees for the outputs of the ECO's cells over the fanout limit, which repair_design left
+$(ECO_RESULTS)/6_5_eco1_fanout.odb: $(ECO_RESULTS)/6_5_eco1_antenna.odb flow/eco1/eco1_fanout.tcl flow/lib/antenna_repair.tcl
+	export $(ECO_ENV) ECO_INPUT=6_5_eco1_antenna ECO_OUTPUT=6_5_eco1_fanout; \
+		$(ECO_OPENROAD) flow/eco1/eco1_fanout.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1_fanout.log
+
+# Final views of the ECO block, as the base writes its own. The hand-off views and own checks of an earlier
+# block are removed first, since their rules hold the final database as old and would keep them.
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_5_eco1_fanout.odb flow/lib/final.tcl
+	rm -rf $(ECO_RESULTS)/views $(BUILD)/eco1_checks
+	export RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) FINAL_INPUT=6_5_eco1_fanout; \
 		$(ECO_OPENROAD) flow/lib/final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(RESULTS)/klayout.lyt
