@@ -368,12 +368,12 @@ of 2 cycles.
 The release 1.1 block is release 1.0's routed block with the change added by
 an ECO, with no base cell moved or removed. Its pins are exactly those of
 release 1.0, and so is the pin table. The abstract and timing models in
-``views/eco1`` are those of run E4's ECO block (``runs/e4_eco1.rst``), which
-has the chip identifier and the repairs but not yet the synchronized clear of
-the exchange, so they are not the views of release 1.1 as it now stands. The
-pins are the same. That block's worst setup slack is 0.045 ns
-and its worst hold slack 0.102 ns, against 0.060 ns and 0.104 ns in release
-1.0.
+``views/eco1`` are those of run E5's ECO block (``runs/e5_eco1.rst``), which
+has the chip identifier, the repairs and the synchronized clear of the
+exchange. That block is not signed off yet, since it changes the wires of
+more nets than the ECO's goal allows. The pins are the same. Its worst setup
+slack is 0.026 ns and its worst hold slack 0.101 ns, against 0.060 ns and
+0.104 ns in release 1.0.
 
 Rebuilding the views
 --------------------

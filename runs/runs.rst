@@ -361,14 +361,14 @@ A dash marks a figure that was not measured at that stage.
      - 1,367,452
      - ``e4_eco1.rst``
    * - E5
-     - 3858f27
-     - the functional stage's detailed route of the ECO with the exchange's synchronized clear on R13's finished block, stopped unfinished: 286 cells added by the patch, 782 nets to route
+     - 8425c91
+     - GDS, the ECO with the exchange's synchronized clear on R13's finished block, with the new fanout stage: 437 cells added, 1,338 nets with new or changed wires
+     - 0.000/0
+     - 0.000/0
+     - 0.101
      - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - 0
+     - 1,367,920
      - ``e5_eco1.rst``
    * - E1
      - 63fa2e5
@@ -491,8 +491,10 @@ ECO's final report. E4b, ``make eco1-finish`` from a fresh clone at 745e420,
 repeated E4's databases byte for byte, so it has no row of its own.
 
 E5 is the ECO of commit 3858f27, which adds the clear of the settings
-exchange on ``run_n`` to E4's patch (``e5_eco1.rst``). It was stopped in the
-functional stage's detailed route, so its row has no figures.
+exchange on ``run_n`` to E4's patch (``e5_eco1.rst``). Its detailed route took
+21 iterations, and a fanout stage after the antenna stage buffers ``run_n``,
+which repair could not. Its row gives the ECO's final report, in which the
+fanout stage's 18 buffers and 19 nets are counted.
 
 E1 is the chip identifier ECO on R10's finished block (``eco1.rst``): 268
 cells added in free sites, no base cell moved, 629 nets routed again. Its
