@@ -122,9 +122,12 @@ grid adds its own.
 Resets
 ------
 
-Each clock domain has its own active-low reset pin. The pin clears its domain
-asynchronously, and the domain leaves reset at the second rising edge of its
-own clock after the pin rises. ``rst_hit_n`` and ``rst_core_n`` are also
+Each clock domain has its own active-low reset pin. ``rst_hit_n`` and
+``rst_core_n`` clear their domains asynchronously. ``hresetn`` clears the
+counter snapshots at once, and the registers and the ``hclk`` side of both
+settings exchanges just after the second ``hclk`` edge after it asserts. A
+domain leaves reset at the second rising edge of its own clock after the pin
+rises. ``rst_hit_n`` and ``rst_core_n`` are also
 carried into the other two domains by reset bridges, two-flop synchronizers
 there, and act at a clock edge of those domains. ``hresetn`` is carried
 nowhere. Lengths are counted from the fall of the pin.
@@ -156,7 +159,7 @@ nowhere. Lengths are counted from the fall of the pin.
        keep running. Hits and triggers that arrive during the reset are
        dropped and counted.
    * - ``hresetn``
-     - 2 ``hclk`` cycles (40 ns)
+     - 2 ``hclk`` cycles (40 ns), ``hclk`` running
      - The registers, the ``hclk`` side of both settings exchanges and the
        counter snapshots.
      - Both fast domains, which keep their settings until the next exchanges
@@ -177,8 +180,8 @@ alongside. ``rst_core_n`` sets the stop flag without a clock, so its handshake
 is the bridge into ``clk_hit`` and the hold flag of the write side (3
 ``clk_hit`` cycles) followed by the 10 held cycles, about 81 ns. Both minimums
 leave margin for a synchronizer that resolves a cycle late. ``hresetn`` starts
-no handshake, and its minimum covers the two flip-flops of its release
-synchronizer. The bench run ``test=reset_lengths`` applies each reset at
+no handshake, and its minimum covers the two flip-flops that synchronize its
+assertion and the two of its release synchronizer. The bench run ``test=reset_lengths`` applies each reset at
 exactly its minimum, alone and together with the others.
 
 ``rst_hit_n`` needs ``clk_core`` running, because the stop comes from the

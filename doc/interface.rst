@@ -518,7 +518,9 @@ Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and released
-through two flip-flops of its own clock. A reset carried into another domain is
+through two flip-flops of its own clock. ``hresetn`` clears the registers and
+the ``hclk`` side of both exchanges only at an ``hclk`` edge, as the table
+gives. A reset carried into another domain is
 synchronized in both directions and acts at a clock edge there. The three
 resets are independent and may be asserted and released in any order. While
 ``test_mode`` is high, each domain's reset follows its own pin directly,
@@ -544,8 +546,10 @@ Reset            What it does
                  sides of the staging FIFOs and the trigger queue. Stored hits, queued triggers and
                  events not yet sent are lost without being counted. Encoders, counters and event
                  numbering keep running.
-``hresetn``      Clears the registers to their reset values and the ``hclk`` side of both exchanges.
-                 The next exchanges load these values into both fast domains.
+``hresetn``      Clears the registers to their reset values and the ``hclk`` side of both exchanges
+                 just after the second ``hclk`` edge after the reset asserts, so ``hclk`` must run.
+                 The counter snapshots and STATUS bits 3:2 clear at once. The next exchanges load
+                 the reset values into both fast domains.
 ================ ===================================================================================
 
 Each side of a dual-clock FIFO stays cleared until both reset pins are high
@@ -578,7 +582,7 @@ Reset          Minimum length          Set by
                (116 ns)                ``clk_hit`` and the write sides' hold (3 ``clk_hit``
                                        cycles), then 10 held ``clk_hit`` cycles, about 81 ns, so
                                        it also holds with ``clk_core`` stopped
-``hresetn``    2 ``hclk`` cycles       release synchronizer
+``hresetn``    2 ``hclk`` cycles       synchronizers of its assertion and of its release
 ============== ======================= ==========================================================
 
 A domain leaves reset at the second rising edge of its own clock after its
