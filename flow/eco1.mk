@@ -95,22 +95,48 @@ ECO_THREADS := 4
 ECO_OPENROAD := openroad -no_init -exit -threads $(ECO_THREADS)
 ECO_ENV = RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) ECO_BASE=$(RESULTS)/6_final ECO_PREFIX=eco1
 
-$(ECO_RESULTS)/6_5_eco1_shift.odb: $(ECO_RESULTS)/6_5_eco1_patch.odb flow/eco1/eco1_route.tcl $(BLOCK_SETUP)
+$(ECO_RESULTS)/6_5_eco1_shift.odb: $(ECO_RESULTS)/6_5_eco1_patch.odb flow/eco1/eco1_route.tcl flow/eco1/eco1_names.tcl \
+		$(BLOCK_SETUP)
 	export $(ECO_ENV) ECO_INPUT=6_5_eco1_patch ECO_OUTPUT=6_5_eco1_shift ECO_MODE=shift; \
 		$(ECO_OPENROAD) flow/eco1/eco1_route.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1_shift.log
 
-$(ECO_RESULTS)/6_5_eco1.odb: $(ECO_RESULTS)/6_5_eco1_shift.odb flow/eco1/eco1_route.tcl flow/eco1/eco1_guides.tcl \
-		flow/lib/antenna_repair.tcl
-	export $(ECO_ENV) ECO_INPUT=6_5_eco1_shift ECO_OUTPUT=6_5_eco1 ECO_MODE=func; \
-		$(ECO_OPENROAD) flow/eco1/eco1_route.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1.log
+$(ECO_RESULTS)/6_5_eco1_groute.odb: $(ECO_RESULTS)/6_5_eco1_shift.odb flow/eco1/eco1_route.tcl flow/eco1/eco1_guides.tcl
+	export $(ECO_ENV) ECO_INPUT=6_5_eco1_shift ECO_OUTPUT=6_5_eco1_groute ECO_MODE=func; \
+		$(ECO_OPENROAD) flow/eco1/eco1_route.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1_groute.log
+
+# Every routed net held as a special net for the detailed route, which then moves only the nets that it
+# releases (run E6)
+$(ECO_RESULTS)/6_5_eco1_held.odb: $(ECO_RESULTS)/6_5_eco1_groute.odb flow/eco1/eco1_hold.py
+	openroad -python -no_init -exit flow/eco1/eco1_hold.py --input-db $< --output-db $@ \
+		--held $(ECO_RESULTS)/6_5_eco1_held_held.txt 2>&1 | tee $(ECO_LOGS)/6_5_eco1_held.log
+
+# The detailed route in rounds of a session each, six at most, until a round leaves no violation; a
+# round after one that released no held net runs the router to its end
+ECO_DETAIL_ROUNDS := 1 2 3 4 5 6
+
+$(ECO_RESULTS)/6_5_eco1.odb: $(ECO_RESULTS)/6_5_eco1_held.odb flow/eco1/eco1_detail.tcl flow/eco1/eco1_names.tcl \
+		flow/eco1/eco1_guides.tcl flow/lib/antenna_repair.tcl
+	export $(ECO_ENV) ECO_NAMES=6_5_eco1_groute; input=6_5_eco1_held; to_end=0; \
+	for round in $(ECO_DETAIL_ROUNDS); do \
+		ECO_INPUT=$$input ECO_OUTPUT=6_5_eco1_round$$round ECO_ROUND=$$round ECO_TO_END=$$to_end \
+			$(ECO_OPENROAD) flow/eco1/eco1_detail.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1_round$$round.log || exit 1; \
+		input=6_5_eco1_round$$round; \
+		read count freed < $(ECO_RESULTS)/$${input}_status.txt || exit 1; \
+		test $$count -eq 0 && break; \
+		to_end=$$(( freed == 0 )); \
+	done; \
+	ECO_INPUT=$$input ECO_OUTPUT=6_5_eco1 ECO_ROUND=final $(ECO_OPENROAD) flow/eco1/eco1_detail.tcl 2>&1 \
+		| tee $(ECO_LOGS)/6_5_eco1.log
 
 # Diodes on the nets that routing left over the antenna ratio, base nets among them
-$(ECO_RESULTS)/6_5_eco1_antenna.odb: $(ECO_RESULTS)/6_5_eco1.odb flow/eco1/eco1_antenna.tcl flow/lib/antenna_repair.tcl
+$(ECO_RESULTS)/6_5_eco1_antenna.odb: $(ECO_RESULTS)/6_5_eco1.odb flow/eco1/eco1_antenna.tcl flow/eco1/eco1_names.tcl \
+		flow/lib/antenna_repair.tcl
 	export $(ECO_ENV) ECO_INPUT=6_5_eco1 ECO_OUTPUT=6_5_eco1_antenna; \
 		$(ECO_OPENROAD) flow/eco1/eco1_antenna.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1_antenna.log
 
 # Buffer trees for the outputs of the ECO's cells over the fanout limit, which repair_design left
-$(ECO_RESULTS)/6_5_eco1_fanout.odb: $(ECO_RESULTS)/6_5_eco1_antenna.odb flow/eco1/eco1_fanout.tcl flow/lib/antenna_repair.tcl
+$(ECO_RESULTS)/6_5_eco1_fanout.odb: $(ECO_RESULTS)/6_5_eco1_antenna.odb flow/eco1/eco1_fanout.tcl flow/eco1/eco1_names.tcl \
+		flow/lib/antenna_repair.tcl
 	export $(ECO_ENV) ECO_INPUT=6_5_eco1_antenna ECO_OUTPUT=6_5_eco1_fanout; \
 		$(ECO_OPENROAD) flow/eco1/eco1_fanout.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1_fanout.log
 

@@ -7,6 +7,7 @@
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/lib/eco_nets.tcl
+source flow/eco1/eco1_names.tcl
 
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
@@ -18,17 +19,6 @@ set_wires
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-proc read_names {file} {
-  set handle [open $file]
-  set names [split [string trim [read $handle]] \n]
-  close $handle
-  return $names
-}
-proc write_names {file names} {
-  set handle [open $file w]
-  puts $handle [join [lsort -unique $names] \n]
-  close $handle
-}
 
 # The nets over the ratio, from the router's own antenna report
 set report $reports/${eco_output}_before.rpt

@@ -8,6 +8,7 @@
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/lib/eco_nets.tcl
+source flow/eco1/eco1_names.tcl
 source flow/lib/eco_guides.tcl
 
 set eco_input $::env(ECO_INPUT)
@@ -20,17 +21,6 @@ set_wires
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-proc read_names {file} {
-  set handle [open $file]
-  set names [split [string trim [read $handle]] \n]
-  close $handle
-  return $names
-}
-proc write_names {file names} {
-  set handle [open $file w]
-  puts $handle [join [lsort -unique $names] \n]
-  close $handle
-}
 
 set fanout_limit 8
 set fanout_master [[ord::get_db] findMaster sg13g2_buf_4]

@@ -54,26 +54,11 @@ proc eco1_detours {length hpwl factor allowance} {
   return [expr {$length > $factor * $hpwl + $allowance}]
 }
 
-# Give each net of the list whose guides detour guides over its pins' bounding box, one global-route cell
-# wider on each side, on every routing layer from bottom to top, with the pins' own cells on the layer
-# below as the global router gives them. Returns the names of the nets changed.
-proc eco1_direct_guides {nets bottom top factor allowance} {
-  set tech [[ord::get_db] getTech]
-  set grid [$::block getGCellGrid]
-  set grid_x [$grid getGridX]
-  set grid_y [$grid getGridY]
-  set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-  set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
-  set origin_x [lindex $grid_x 0]
-  set origin_y [lindex $grid_y 0]
-  set die [$::block getDieArea]
-  set die_x0 [$die xMin]
-  set die_y0 [$die yMin]
-  set die_x1 [$die xMax]
-  set die_y1 [$die yMax]
+# The routing layers from bottom to top
+proc eco1_layers {bottom top} {
   set layers {}
   set found 0
-  foreach layer [$tech getLayers] {
+  foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getName] eq $bottom} {
       set found 1
     }
@@ -84,7 +69,56 @@ proc eco1_direct_guides {nets bottom top factor allowance} {
       break
     }
   }
+  return $layers
+}
+
+# Give a net guides over a box, {x0 y0 x1 y1} in database units, one global-route cell wider on each
+# side, on every routing layer of the list, with its pins' own cells on Metal1 as the global router gives
+# them
+proc eco1_box_guides {net box layers} {
+  set tech [[ord::get_db] getTech]
+  set grid [$::block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+  set origin_x [lindex $grid_x 0]
+  set origin_y [lindex $grid_y 0]
+  set die [$::block getDieArea]
+  lassign $box x0 y0 x1 y1
+  # The box on the global-route grid, one cell wider all round, inside the die
+  set gx0 [expr {max([$die xMin], $origin_x + (($x0 - $origin_x) / $step_x - 1) * $step_x)}]
+  set gy0 [expr {max([$die yMin], $origin_y + (($y0 - $origin_y) / $step_y - 1) * $step_y)}]
+  set gx1 [expr {min([$die xMax], $origin_x + (($x1 - $origin_x) / $step_x + 2) * $step_x)}]
+  set gy1 [expr {min([$die yMax], $origin_y + (($y1 - $origin_y) / $step_y + 2) * $step_y)}]
   set pin_layer [$tech findLayer Metal1]
+  $net clearGuides
+  foreach point [eco1_pin_points $net] {
+    lassign $point x y
+    set cx [expr {$origin_x + (($x - $origin_x) / $step_x) * $step_x}]
+    set cy [expr {$origin_y + (($y - $origin_y) / $step_y) * $step_y}]
+    set cell [odb::Rect]
+    $cell init $cx $cy [expr {$cx + $step_x}] [expr {$cy + $step_y}]
+    set guide [odb::dbGuide_create $net $pin_layer [lindex $layers 0] $cell 0]
+    $guide setIsConnectedToTerm 1
+  }
+  foreach layer $layers {
+    set rect [odb::Rect]
+    $rect init $gx0 $gy0 $gx1 $gy1
+    odb::dbGuide_create $net $layer $layer $rect 0
+  }
+  foreach lower [lrange $layers 0 end-1] upper [lrange $layers 1 end] {
+    set rect [odb::Rect]
+    $rect init $gx0 $gy0 $gx1 $gy1
+    odb::dbGuide_create $net $lower $upper $rect 0
+  }
+}
+
+# Give each net of the list whose guides detour guides over its pins' bounding box, one global-route cell
+# wider on each side, on every routing layer from bottom to top, with the pins' own cells on the layer
+# below as the global router gives them. Returns the names of the nets changed.
+proc eco1_direct_guides {nets bottom top factor allowance} {
+  set layers [eco1_layers $bottom $top]
   set changed {}
   foreach net $nets {
     if {[$net isSpecial] || [llength [eco1_pin_points $net]] < 2} {
@@ -95,33 +129,7 @@ proc eco1_direct_guides {nets bottom top factor allowance} {
     if {![eco1_detours $length $hpwl $factor $allowance]} {
       continue
     }
-    # The pins' box on the global-route grid, one cell wider all round, inside the die
-    lassign [eco1_pin_box $net] x0 y0 x1 y1
-    set gx0 [expr {max($die_x0, $origin_x + (($x0 - $origin_x) / $step_x - 1) * $step_x)}]
-    set gy0 [expr {max($die_y0, $origin_y + (($y0 - $origin_y) / $step_y - 1) * $step_y)}]
-    set gx1 [expr {min($die_x1, $origin_x + (($x1 - $origin_x) / $step_x + 2) * $step_x)}]
-    set gy1 [expr {min($die_y1, $origin_y + (($y1 - $origin_y) / $step_y + 2) * $step_y)}]
-    $net clearGuides
-    foreach point [eco1_pin_points $net] {
-      lassign $point x y
-      set cx [expr {$origin_x + (($x - $origin_x) / $step_x) * $step_x}]
-      set cy [expr {$origin_y + (($y - $origin_y) / $step_y) * $step_y}]
-      set box [odb::Rect]
-      $box init $cx $cy [expr {$cx + $step_x}] [expr {$cy + $step_y}]
-      set guide [odb::dbGuide_create $net $pin_layer [lindex $layers 0] $box 0]
-      $guide setIsConnectedToTerm 1
-    }
-    set last [lindex $layers end]
-    foreach layer $layers {
-      set box [odb::Rect]
-      $box init $gx0 $gy0 $gx1 $gy1
-      odb::dbGuide_create $net $layer $layer $box 0
-    }
-    foreach lower [lrange $layers 0 end-1] upper [lrange $layers 1 end] {
-      set box [odb::Rect]
-      $box init $gx0 $gy0 $gx1 $gy1
-      odb::dbGuide_create $net $lower $upper $box 0
-    }
+    eco1_box_guides $net [eco1_pin_box $net] $layers
     puts [format "ECO guides: %s took %.0f um of guides for pins %.0f um apart, now guided over its pins' box" \
       [$net getName] $length $hpwl]
     lappend changed [$net getName]

@@ -1,9 +1,11 @@
-# Functional ECO: legalize, repair and route the patched block
+# Functional ECO: legalize and repair the patched block, and route its changed nets globally. The
+# shift session ends with the repair; the detailed route follows in flow/eco1/eco1_detail.tcl.
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/lib/eco_nets.tcl
 source flow/lib/eco_guides.tcl
 source flow/eco1/eco1_guides.tcl
+source flow/eco1/eco1_names.tcl
 
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
@@ -21,12 +23,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # The new cells and the changed nets, as the patch or the session before wrote them
-proc read_names {file} {
-  set handle [open $file]
-  set names [split [string trim [read $handle]] \n]
-  close $handle
-  return $names
-}
 set new_cells [dict create]
 foreach name [read_names $::results/${eco_input}_cells.txt] {
   dict set new_cells $name 1
@@ -126,17 +122,6 @@ proc legalize_new {new_cells} {
   puts [format "Functional ECO: new cells legalized, the furthest moved %.1f um" [ord::dbu_to_microns $worst]]
 }
 
-# New cells from repair count as the ECO's own
-proc note_new_cells {new_cells_name snapshot} {
-  upvar $new_cells_name new_cells
-  lassign $snapshot cells
-  foreach inst [$::block getInsts] {
-    if {![dict exists $cells [$inst getName]]} {
-      dict set new_cells [$inst getName] 1
-    }
-  }
-}
-
 remove_fillers
 join_regions
 legalize_new $new_cells
@@ -173,11 +158,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Hand the new cells and the changed nets on to the next session
-proc write_names {file names} {
-  set handle [open $file w]
-  puts $handle [join [lsort -unique $names] \n]
-  close $handle
-}
 write_names $::results/${eco_output}_cells.txt [dict keys $new_cells]
 write_names $::results/${eco_output}_nets.txt $patch_nets
 
@@ -187,8 +167,8 @@ if {$mode eq "shift"} {
   exit 0
 }
 
-# Route the changed nets alone. Every other net keeps its wires and gets its own guides back after the
-# global route, so that the detailed router leaves it as it is.
+# Route the changed nets globally alone. Every other net keeps its wires and gets its own guides back
+# after the global route; the detail stage holds those nets while it routes (flow/eco1/eco1_detail.tcl).
 set changed {}
 foreach name [lsort -unique $patch_nets] {
   set net [$block findNet $name]
@@ -215,34 +195,4 @@ eco_restore_guides $kept
 # The global route routes the held base nets too, and where they fill the cells a changed net goes round
 # them: such a net takes its pins' box instead
 eco1_direct_guides $changed Metal2 TopMetal1 $eco1_detour_factor $eco1_detour_allowance
-detailed_route -output_drc $reports/${eco_output}_drc.rpt
-set snapshot [eco_snapshot]
-set antenna_stage $eco_output
-source flow/lib/antenna_repair.tcl
-note_new_cells new_cells $snapshot
-
-# Name every cell that the ECO added after it, registers aside, which keep their RTL names
-set renamed 0
-foreach name [dict keys $new_cells] {
-  set inst [$block findInst $name]
-  if {![string match ${eco_prefix}_* $name] && [$inst getMaster] ne "NULL"
-      && ![string match *df* [[$inst getMaster] getName]]} {
-    $inst rename ${eco_prefix}_$name
-    dict unset new_cells $name
-    dict set new_cells ${eco_prefix}_$name 1
-    incr renamed
-  }
-}
-puts "Functional ECO: $renamed repair and antenna cells renamed with the prefix $eco_prefix"
-write_names $::results/${eco_output}_cells.txt [dict keys $new_cells]
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-eco_check_routed
 save_stage $eco_output
-
-# Extract the new wires and report
-write_corner_parasitics $eco_output
-read_corner_parasitics $eco_output
-report_stage $eco_output
-save_picture $eco_output

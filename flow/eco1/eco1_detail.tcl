@@ -1,0 +1,198 @@
+# Functional ECO, detailed route: route the nets that the functional stage left unrouted while every
+# other net is held as a special net (flow/eco1/eco1_hold.py), so that the router cannot move it.
+# Where the held nets leave a violation that the router cannot mend, the held nets that the violation
+# names are released, regular again with their wires and new guides, and the router runs again, round by
+# round, each round in a session of its own (ECO_ROUND), since a router that ran in the session keeps
+# the nets it read: a second round in one session took a released net for held and stopped (DRT-0218).
+# The last session (ECO_ROUND=final) makes the nets still held regular again with their wires unchanged;
+# antenna repair, fill and the stage's reports follow, as they followed the route in the functional
+# stage before.
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+source flow/lib/eco_nets.tcl
+source flow/eco1/eco1_names.tcl
+source flow/eco1/eco1_guides.tcl
+
+set eco_input $::env(ECO_INPUT)
+set eco_names $::env(ECO_NAMES)
+set eco_output $::env(ECO_OUTPUT)
+set eco_prefix $::env(ECO_PREFIX)
+set eco_round $::env(ECO_ROUND)
+# Router iterations of a round that may release held nets
+set held_iterations 8
+load_stage $eco_input
+set ::clock_tree_built 1
+read_constraints func
+set_wires
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set new_cells [dict create]
+foreach name [read_names $::results/${eco_names}_cells.txt] {
+  dict set new_cells $name 1
+}
+set held [dict create]
+foreach name [read_names $::results/${eco_input}_held.txt] {
+  if {$name ne ""} {
+    dict set held $name 1
+  }
+}
+puts "ECO detail: [dict size $held] nets held"
+# A released net keeps its wire, whose pins' access points the router has computed afresh and may find
+# in any global-route cell of a pin, so its guides take in Metal1 as well
+set guide_layers [eco1_layers Metal1 TopMetal1]
+
+# Make a held net regular again: drop the copy of its wire, whose regular wire stayed in place, and give
+# it guides over its wire and pins, so that the router may move it there
+proc release {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL" || ![$net isSpecial]} {
+    error "ECO detail: held net $name is not a special net of the block"
+  }
+  set box [eco1_pin_box $net]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$sbox xMin])}] [expr {min($y0, [$sbox yMin])}] \
+        [expr {max($x1, [$sbox xMax])}] [expr {max($y1, [$sbox yMax])}]]
+    }
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  eco1_box_guides $net $box $::guide_layers
+}
+
+# Clear the pin access of every cell, so that the router computes all of it again. The patch's cells
+# have none yet, the base cells keep the base route's, and a round writes back none for the pins of held
+# nets: with held nets in the block the router's write-back of access points stopped on the first mix
+# (a segmentation fault in dbITerm::setAccessPoint), and a round on the second found a released net's
+# pins outside its guides (DRT-0218).
+proc clear_pin_access {} {
+  set masters [dict create]
+  set indices [dict create]
+  foreach inst [$::block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    dict set indices [$inst getPinAccessIdx] 1
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach index [dict keys $indices] {
+          if {$index >= 0} {
+            $mpin clearPinAccess $index
+          }
+        }
+      }
+    }
+  }
+  set points [$::block getAccessPoints]
+  foreach point $points {
+    odb::dbAccessPoint_destroy $point
+  }
+  puts "ECO detail: pin access of [dict size $masters] masters cleared, [llength $points] access points removed"
+}
+
+# The violations of a router report, and the nets that they name
+proc report_violations {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set count [regexp -all {violation type:} $text]
+  set names {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend names [string map {\\ ""} $name]
+  }
+  return [list $count [lsort -unique $names]]
+}
+
+# The nets released by the rounds before
+set released {}
+if {[file exists $::results/${eco_input}_released.txt]} {
+  set released [lsearch -all -inline -not -exact [read_names $::results/${eco_input}_released.txt] {}]
+}
+
+# A round: route, then release the held nets that the violations left name. A round after one that
+# released nothing runs the router to its end (ECO_TO_END). It hands on the nets still held, the nets
+# released so far, and its count of violations and of nets released.
+if {$eco_round ne "final"} {
+  set report $reports/${eco_output}_drc.rpt
+  clear_pin_access
+  if {$::env(ECO_TO_END)} {
+    detailed_route -output_drc $report
+  } else {
+    detailed_route -output_drc $report -droute_end_iter $held_iterations
+  }
+  lassign [report_violations $report] count names
+  set freed 0
+  foreach name $names {
+    if {[dict exists $held $name]} {
+      release $name
+      dict unset held $name
+      lappend released $name
+      incr freed
+    }
+  }
+  puts "ECO detail: round $eco_round left $count violations, released $freed held nets named in them,\
+    [llength $released] in all"
+  write_names $::results/${eco_output}_held.txt [dict keys $held]
+  write_names $::results/${eco_output}_released.txt $released
+  set handle [open $::results/${eco_output}_status.txt w]
+  puts $handle "$count $freed"
+  close $handle
+  save_stage $eco_output
+  exit 0
+}
+
+dict for {name value} $held {
+  release $name
+}
+puts "ECO detail: [dict size $held] held nets regular again with their own wires, [llength $released] released"
+# The later routes, here and in the stages after, find every pin's access again
+clear_pin_access
+# Violations left after the last round: the router runs once more with every net free to move
+lassign [read_names $::results/${eco_input}_status.txt] status
+lassign $status count freed
+if {$count != 0} {
+  puts "ECO detail: $count violations after the last round, routing again with no net held"
+  set report $reports/${eco_output}_drc_free.rpt
+  detailed_route -output_drc $report
+  lassign [report_violations $report] count names
+  if {$count != 0} {
+    puts "ERROR: the detailed route left $count violations"
+    exit 1
+  }
+}
+write_names $::results/${eco_output}_released.txt $released
+
+set snapshot [eco_snapshot]
+set antenna_stage $eco_output
+source flow/lib/antenna_repair.tcl
+note_new_cells new_cells $snapshot
+
+# Name every cell that the ECO added after it, registers aside, which keep their RTL names
+set renamed 0
+foreach name [dict keys $new_cells] {
+  set inst [$block findInst $name]
+  if {![string match ${eco_prefix}_* $name] && [$inst getMaster] ne "NULL"
+      && ![string match *df* [[$inst getMaster] getName]]} {
+    $inst rename ${eco_prefix}_$name
+    dict unset new_cells $name
+    dict set new_cells ${eco_prefix}_$name 1
+    incr renamed
+  }
+}
+puts "Functional ECO: $renamed repair and antenna cells renamed with the prefix $eco_prefix"
+write_names $::results/${eco_output}_cells.txt [dict keys $new_cells]
+write_names $::results/${eco_output}_nets.txt [concat [read_names $::results/${eco_names}_nets.txt] $released]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+eco_check_routed
+save_stage $eco_output
+
+# Extract the new wires and report
+write_corner_parasitics $eco_output
+read_corner_parasitics $eco_output
+report_stage $eco_output
+save_picture $eco_output
