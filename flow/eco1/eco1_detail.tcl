@@ -38,28 +38,87 @@ foreach name [read_names $::results/${eco_input}_held.txt] {
   }
 }
 puts "ECO detail: [dict size $held] nets held"
-# A released net keeps its wire, whose pins' access points the router has computed afresh and may find
-# in any global-route cell of a pin, so its guides take in Metal1 as well
-set guide_layers [eco1_layers Metal1 TopMetal1]
+# Guides for a held net that is released, from the copy of its wire: the global-route cells of each of
+# its shapes and one cell round them, on the shape's layer or, for a via, its two layers, and the cells of
+# each pin on Metal1, where the router, which computes the pins' access afresh, may find any access point.
+# Tighter than the pins' box, they keep the router's guide-tile workers small. Each guide is
+# {layer via_layer x0 y0 x1 y1 to_term}.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set grid_step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set grid_step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+set grid_origin_x [lindex $grid_x 0]
+set grid_origin_y [lindex $grid_y 0]
+set die [$block getDieArea]
 
-# Make a held net regular again: drop the copy of its wire, whose regular wire stayed in place, and give
-# it guides over its wire and pins, so that the router may move it there
+# The global-route cells that cover a box, with a margin of cells round them, inside the die
+proc grid_box {x0 y0 x1 y1 margin} {
+  set sx $::grid_step_x
+  set sy $::grid_step_y
+  set ox $::grid_origin_x
+  set oy $::grid_origin_y
+  return [list [expr {max([$::die xMin], $ox + (($x0 - $ox) / $sx - $margin) * $sx)}] \
+    [expr {max([$::die yMin], $oy + (($y0 - $oy) / $sy - $margin) * $sy)}] \
+    [expr {min([$::die xMax], $ox + (($x1 - 1 - $ox) / $sx + 1 + $margin) * $sx)}] \
+    [expr {min([$::die yMax], $oy + (($y1 - 1 - $oy) / $sy + 1 + $margin) * $sy)}]]
+}
+
+proc wire_guides {net} {
+  set guides {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set box [grid_box [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] 1]
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        lappend guides [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] {*}$box 0]
+      } else {
+        set layer [[$sbox getTechLayer] getName]
+        lappend guides [list $layer $layer {*}$box 0]
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    lappend guides [list Metal1 Metal2 {*}[grid_box [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax] 0] 1]
+  }
+  foreach bterm [$net getBTerms] {
+    set pin [$bterm getBBox]
+    set box [grid_box [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax] 0]
+    foreach layer [eco1_layers Metal1 TopMetal1] {
+      lappend guides [list [$layer getName] [$layer getName] {*}$box 1]
+    }
+  }
+  return [lsort -unique $guides]
+}
+
+proc apply_guides {net guides} {
+  set tech [[ord::get_db] getTech]
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 term
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    set new [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $rect 0]
+    $new setIsConnectedToTerm $term
+  }
+}
+
+# Make a held net regular again: give it guides over its wire and pins, so that the router may move it
+# there, and drop the copy of its wire, whose regular wire stayed in place
 proc release {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL" || ![$net isSpecial]} {
     error "ECO detail: held net $name is not a special net of the block"
   }
-  set box [eco1_pin_box $net]
+  apply_guides $net [wire_guides $net]
   foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      lassign $box x0 y0 x1 y1
-      set box [list [expr {min($x0, [$sbox xMin])}] [expr {min($y0, [$sbox yMin])}] \
-        [expr {max($x1, [$sbox xMax])}] [expr {max($y1, [$sbox yMax])}]]
-    }
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
-  eco1_box_guides $net $box $::guide_layers
 }
 
 # Clear the pin access of every cell, so that the router computes all of it again. The patch's cells
@@ -100,8 +159,9 @@ proc report_violations {file} {
   close $handle
   set count [regexp -all {violation type:} $text]
   set names {}
+  # The report names a net as the block does, brackets escaped
   foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
-    lappend names [string map {\\ ""} $name]
+    lappend names $name
   }
   return [list $count [lsort -unique $names]]
 }
