@@ -867,21 +867,24 @@ Metal2 to TopMetal1, with its pins' own cells on Metal1
 (``flow/eco1/eco1_guides.tcl``).
 
 The detailed router rips up and routes again any regular net near a
-violation, and in run E5 it moved more neighbours than it routed nets while
-it settled the crowd along bank 4's SRAM. The detailed route is therefore a
-stage of its own (``flow/eco1/eco1_detail.tcl``) on a copy of the block in
-which every net that still has its wire is held as a special net, its
-shapes copied as special wires, which the router treats as obstacles
-(``flow/eco1/eco1_hold.py``). It routes the unrouted nets for 8 iterations,
-then releases the held nets that its remaining violations name, regular
-again with their own wires and with guides over their wires and pins on
-Metal1 to TopMetal1, and
-routes again, for up to six rounds; a round that releases no net runs the
-router to its end. The nets still held become regular again with their
-wires unchanged. Should violations remain, the router runs once more with
-no net held. With held nets in the block the router writes back no pin
-access for their pins, so each round clears the pin access of every cell
-and the router computes all of it afresh.
+violation, and in run E5 it changed the wires of 67% more nets than it
+routed while it settled the crowd along bank 4's SRAM. The detailed route is
+therefore a stage of its own (``flow/eco1/eco1_detail.tcl``) on a copy of
+the block in which every net that still has its wire is held as a special
+net, its shapes copied as special wires, which the router treats as
+obstacles (``flow/eco1/eco1_hold.py``). It routes the unrouted nets for 8
+iterations, then releases the held nets that its remaining violations name,
+regular again with their own wires and with guides over the global-route
+cells of their wires and one cell round them and over their pins' cells on
+Metal1, and routes again, for up to six rounds, each in a session of its
+own, since a router that has run in a session keeps the nets that it read,
+until a round leaves no violation or releases no net. The nets still held
+then become regular again with their wires unchanged, and should violations
+remain, such as shorts to the supply straps, which name no held net, the
+router runs once more with no net held. With held
+nets in the block the router writes back no pin access for their pins, so
+each round clears the pin access of every cell and the router computes all
+of it afresh.
 
 The detailed router also moves wires of neighbouring nets, so a held base net
 can come out over the antenna ratio, and the antenna repair cannot give a

@@ -110,20 +110,19 @@ $(ECO_RESULTS)/6_5_eco1_held.odb: $(ECO_RESULTS)/6_5_eco1_groute.odb flow/eco1/e
 	openroad -python -no_init -exit flow/eco1/eco1_hold.py --input-db $< --output-db $@ \
 		--held $(ECO_RESULTS)/6_5_eco1_held_held.txt 2>&1 | tee $(ECO_LOGS)/6_5_eco1_held.log
 
-# The detailed route in rounds of a session each, six at most, until a round leaves no violation; a
-# round after one that released no held net runs the router to its end
+# The detailed route in rounds of a session each, six at most, until a round leaves no violation or
+# releases no held net; the last session routes what is left with no net held
 ECO_DETAIL_ROUNDS := 1 2 3 4 5 6
 
 $(ECO_RESULTS)/6_5_eco1.odb: $(ECO_RESULTS)/6_5_eco1_held.odb flow/eco1/eco1_detail.tcl flow/eco1/eco1_names.tcl \
 		flow/eco1/eco1_guides.tcl flow/lib/antenna_repair.tcl
-	export $(ECO_ENV) ECO_NAMES=6_5_eco1_groute; input=6_5_eco1_held; to_end=0; \
+	export $(ECO_ENV) ECO_NAMES=6_5_eco1_groute; input=6_5_eco1_held; \
 	for round in $(ECO_DETAIL_ROUNDS); do \
-		ECO_INPUT=$$input ECO_OUTPUT=6_5_eco1_round$$round ECO_ROUND=$$round ECO_TO_END=$$to_end \
+		ECO_INPUT=$$input ECO_OUTPUT=6_5_eco1_round$$round ECO_ROUND=$$round \
 			$(ECO_OPENROAD) flow/eco1/eco1_detail.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1_round$$round.log || exit 1; \
 		input=6_5_eco1_round$$round; \
 		read count freed < $(ECO_RESULTS)/$${input}_status.txt || exit 1; \
-		test $$count -eq 0 && break; \
-		to_end=$$(( freed == 0 )); \
+		test $$count -eq 0 -o $$freed -eq 0 && break; \
 	done; \
 	ECO_INPUT=$$input ECO_OUTPUT=6_5_eco1 ECO_ROUND=final $(ECO_OPENROAD) flow/eco1/eco1_detail.tcl 2>&1 \
 		| tee $(ECO_LOGS)/6_5_eco1.log

@@ -172,17 +172,14 @@ if {[file exists $::results/${eco_input}_released.txt]} {
   set released [lsearch -all -inline -not -exact [read_names $::results/${eco_input}_released.txt] {}]
 }
 
-# A round: route, then release the held nets that the violations left name. A round after one that
-# released nothing runs the router to its end (ECO_TO_END). It hands on the nets still held, the nets
-# released so far, and its count of violations and of nets released.
+# A round: route, then release the held nets that the violations left name. It hands on the nets still
+# held, the nets released so far, and its count of violations and of nets released. Violations that name
+# no held net, such as shorts to the supply straps, are left to the last session, in which every net is
+# free to move.
 if {$eco_round ne "final"} {
   set report $reports/${eco_output}_drc.rpt
   clear_pin_access
-  if {$::env(ECO_TO_END)} {
-    detailed_route -output_drc $report
-  } else {
-    detailed_route -output_drc $report -droute_end_iter $held_iterations
-  }
+  detailed_route -output_drc $report -droute_end_iter $held_iterations
   lassign [report_violations $report] count names
   set freed 0
   foreach name $names {
