@@ -108,7 +108,8 @@ $(ECO_RESULTS)/6_5_eco1_groute.odb: $(ECO_RESULTS)/6_5_eco1_shift.odb flow/eco1/
 # releases (run E6)
 $(ECO_RESULTS)/6_5_eco1_held.odb: $(ECO_RESULTS)/6_5_eco1_groute.odb flow/eco1/eco1_hold.py
 	openroad -python -no_init -exit flow/eco1/eco1_hold.py --input-db $< --output-db $@ \
-		--held $(ECO_RESULTS)/6_5_eco1_held_held.txt 2>&1 | tee $(ECO_LOGS)/6_5_eco1_held.log
+		--held $(ECO_RESULTS)/6_5_eco1_held_held.txt \
+		--wires $(ECO_RESULTS)/6_5_eco1_held_wires.txt 2>&1 | tee $(ECO_LOGS)/6_5_eco1_held.log
 
 # The detailed route in rounds of a session each, six at most, until a round leaves no violation or
 # releases no held net; the last session routes what is left with no net held
@@ -116,7 +117,7 @@ ECO_DETAIL_ROUNDS := 1 2 3 4 5 6
 
 $(ECO_RESULTS)/6_5_eco1.odb: $(ECO_RESULTS)/6_5_eco1_held.odb flow/eco1/eco1_detail.tcl flow/eco1/eco1_names.tcl \
 		flow/eco1/eco1_guides.tcl flow/lib/antenna_repair.tcl
-	export $(ECO_ENV) ECO_NAMES=6_5_eco1_groute; input=6_5_eco1_held; \
+	export $(ECO_ENV) ECO_NAMES=6_5_eco1_groute ECO_WIRES=6_5_eco1_held_wires; input=6_5_eco1_held; \
 	for round in $(ECO_DETAIL_ROUNDS); do \
 		ECO_INPUT=$$input ECO_OUTPUT=6_5_eco1_round$$round ECO_ROUND=$$round \
 			$(ECO_OPENROAD) flow/eco1/eco1_detail.tcl 2>&1 | tee $(ECO_LOGS)/6_5_eco1_round$$round.log || exit 1; \

@@ -37,6 +37,15 @@ foreach name [read_names $::results/${eco_input}_held.txt] {
     dict set held $name 1
   }
 }
+# Each held net's own wire, detached from it and kept in the block while it is held
+set held_wires [dict create]
+foreach line [read_names $::results/$::env(ECO_WIRES).txt] {
+  # Split at the space, not as a Tcl list, which would take the names' bracket escapes
+  if {![regexp {^(\S+) (\d+)$} $line -> name id]} {
+    error "ECO detail: unparsed line of the held wires: $line"
+  }
+  dict set held_wires $name $id
+}
 puts "ECO detail: [dict size $held] nets held"
 # Guides for a held net that is released, from the copy of its wire: the global-route cells of each of
 # its shapes and one cell round them, on the shape's layer or, for a via, its two layers, and the cells of
@@ -108,7 +117,7 @@ proc apply_guides {net guides} {
 }
 
 # Make a held net regular again: give it guides over its wire and pins, so that the router may move it
-# there, and drop the copy of its wire, whose regular wire stayed in place
+# there, drop the copy of its wire, and attach its own wire again
 proc release {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL" || ![$net isSpecial]} {
@@ -119,6 +128,11 @@ proc release {name} {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
+  set wire [odb::dbWire_getWire $::block [dict get $::held_wires $name]]
+  if {[$wire getNet] ne "NULL"} {
+    error "ECO detail: the kept wire of held net $name is attached to [[$wire getNet] getName]"
+  }
+  $wire attach $net
 }
 
 # Clear the pin access of every cell, so that the router computes all of it again. The patch's cells

@@ -4,7 +4,8 @@
 # moved hundreds of base nets that the patch never touched (run E5). A special net is an obstacle to
 # it. This session makes every signal net that still has its wire special, with a copy of the wire's
 # shapes as special wires: segments and vias as the wire path gives them, and the patches that the
-# path leaves out from the wire's own data. The regular wire stays in place. The unrouted nets, which
+# path leaves out from the wire's own data. The regular wire is detached and kept in the block. The
+# unrouted nets, which
 # the functional stage unrouted because the patch touched them, stay regular. The stage after
 # (flow/eco1/eco1_detail.tcl) routes them, releases the held nets that its violations name, and
 # finally drops the copies and makes every held net regular again.
@@ -73,8 +74,13 @@ def hold(net):
     # The router reads no guides for a special net. The detail stage gives a net that it releases guides
     # over its wire and pins.
     net.clearGuides()
+    # The router drops the regular wire of a special net (run E6's rounds left the held nets without
+    # one), so the wire is detached from the net and kept in the block, and the detail stage attaches it
+    # again when it releases the net
+    wire_id = wire.getId()
+    wire.detach()
     net.setSpecial()
-    return segments, vias, taken
+    return (segments, vias, taken), wire_id
 
 
 def main():
@@ -82,11 +88,13 @@ def main():
     parser.add_argument("--input-db", required=True)
     parser.add_argument("--output-db", required=True)
     parser.add_argument("--held", required=True, help="file to list the held nets in")
+    parser.add_argument("--wires", required=True, help="file to list each held net's detached wire in")
     args = parser.parse_args()
     db = odb.dbDatabase.create()
     odb.read_db(db, args.input_db)
     block = db.getChip().getBlock()
     held = []
+    wires = []
     totals = [0, 0, 0]
     unrouted = 0
     for net in block.getNets():
@@ -95,7 +103,8 @@ def main():
         if net.getWire() is None:
             unrouted += 1
             continue
-        counts = hold(net)
+        counts, wire_id = hold(net)
+        wires.append(f"{net.getName()} {wire_id}")
         totals = [total + count for total, count in zip(totals, counts)]
         held.append(net.getName())
     print(f"ECO hold: {len(held)} routed nets held as special nets ({totals[0]} segments, {totals[1]} vias, "
@@ -104,6 +113,8 @@ def main():
         raise SystemExit("ERROR: no routed net to hold")
     with open(args.held, "w") as handle:
         handle.write("\n".join(held) + "\n")
+    with open(args.wires, "w") as handle:
+        handle.write("\n".join(wires) + "\n")
     odb.write_db(db, args.output_db)
 
 
