@@ -872,9 +872,11 @@ routed while it settled the crowd along bank 4's SRAM. The detailed route is
 therefore a stage of its own (``flow/eco1/eco1_detail.tcl``) on a copy of
 the block in which every net that still has its wire is held as a special
 net, its shapes copied as special wires, which the router treats as
-obstacles (``flow/eco1/eco1_hold.py``). It routes the unrouted nets for 8
+obstacles, and its own wire detached and kept in the block, since the
+router drops a special net's regular wire (``flow/eco1/eco1_hold.py``, run
+E6). It routes the unrouted nets for 8
 iterations, then releases the held nets that its remaining violations name,
-regular again with their own wires and with guides over the global-route
+regular again with their own wires attached and with guides over the global-route
 cells of their wires and one cell round them and over their pins' cells on
 Metal1, and routes again, for up to six rounds, each in a session of its
 own, since a router that has run in a session keeps the nets that it read,

@@ -370,6 +370,16 @@ A dash marks a figure that was not measured at that stage.
      - 0
      - 1,367,920
      - ``e5_eco1.rst``
+   * - E6
+     - 02a6637
+     - detailed route with the base held, three rounds: 959 nets outside the held ones with new or changed wires, the held nets' own wires lost; stopped in the last session
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5
+     - \-
+     - ``e6_eco1.rst``
    * - E1
      - 63fa2e5
      - GDS, the chip identifier ECO on R10's finished block
@@ -495,6 +505,11 @@ exchange on ``run_n`` to E4's patch (``e5_eco1.rst``). Its detailed route took
 21 iterations, and a fanout stage after the antenna stage buffers ``run_n``,
 which repair could not. Its row gives the ECO's final report, in which the
 fanout stage's 18 buffers and 19 nets are counted.
+
+E6 is E5's patch with the detailed route that holds every routed net as a
+special net and releases only the nets that a round's violations name
+(``e6_eco1.rst``). Its row gives the router's count after the third round;
+it has no finished block.
 
 E1 is the chip identifier ECO on R10's finished block (``eco1.rst``): 268
 cells added in free sites, no base cell moved, 629 nets routed again. Its
