@@ -518,9 +518,7 @@ Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and released
-through two flip-flops of its own clock. ``hresetn`` clears the registers and
-the ``hclk`` side of both exchanges only at an ``hclk`` edge, as the table
-gives. A reset carried into another domain is
+through two flip-flops of its own clock. A reset carried into another domain is
 synchronized in both directions and acts at a clock edge there. The three
 resets are independent and may be asserted and released in any order. While
 ``test_mode`` is high, each domain's reset follows its own pin directly,
