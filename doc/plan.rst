@@ -880,10 +880,14 @@ regular again with their own wires attached and with guides over the global-rout
 cells of their wires and one cell round them and over their pins' cells on
 Metal1, and routes again, for up to six rounds, each in a session of its
 own, since a router that has run in a session keeps the nets that it read,
-until a round leaves no violation or releases no net. The nets still held
+until a round leaves no violation or releases no net. A violation that
+names no held net, such as a short to a supply strap, is boxed in by held
+wires that the router cannot move, so the round releases the held nets with
+a wire shape on the violation's layer or a layer next to it within one
+global-route cell of it, or within two or three cells when the nearer ones
+are released already. The nets still held
 then become regular again with their wires unchanged, and should violations
-remain, such as shorts to the supply straps, which name no held net, the
-router runs once more with no net held. With held
+remain, the router runs once more with no net held. With held
 nets in the block the router writes back no pin access for their pins, so
 each round clears the pin access of every cell and the router computes all
 of it afresh.

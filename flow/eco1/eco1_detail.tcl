@@ -1,7 +1,8 @@
 # Functional ECO, detailed route: route the nets that the functional stage left unrouted while every
 # other net is held as a special net (flow/eco1/eco1_hold.py), so that the router cannot move it.
 # Where the held nets leave a violation that the router cannot mend, the held nets that the violation
-# names are released, regular again with their wires and new guides, and the router runs again, round by
+# names, or for a violation that names none the held nets whose wires lie round it, are released, regular
+# again with their wires and new guides, and the router runs again, round by
 # round, each round in a session of its own (ECO_ROUND), since a router that ran in the session keeps
 # the nets it read: a second round in one session took a released net for held and stopped (DRT-0218).
 # The last session (ECO_ROUND=final) makes the nets still held regular again with their wires unchanged;
@@ -166,18 +167,80 @@ proc clear_pin_access {} {
   puts "ECO detail: pin access of [dict size $masters] masters cleared, [llength $points] access points removed"
 }
 
-# The violations of a router report, and the nets that they name
+# The violations of a router report, each as {nets x0 y0 x1 y1 layer} with its box in database units.
+# The report names a net as the block does, brackets escaped. A violation without a box is an error,
+# since the rounds release held nets by where a violation lies.
 proc report_violations {file} {
   set handle [open $file]
   set text [read $handle]
   close $handle
-  set count [regexp -all {violation type:} $text]
-  set names {}
-  # The report names a net as the block does, brackets escaped
-  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
-    lappend names $name
+  set units [$::block getDbUnitsPerMicron]
+  set violations {}
+  foreach part [lrange [split [string map [list "violation type:" "\x01"] $text] "\x01"] 1 end] {
+    set nets {}
+    foreach {all name} [regexp -all -inline {net:(\S+)} $part] {
+      lappend nets $name
+    }
+    set number {(-?[0-9.]+)}
+    if {![regexp "bbox = \\(\\s*$number,\\s*$number\\s*\\)\\s*-\\s*\\(\\s*$number,\\s*$number\\s*\\)\\s*on Layer (\\S+)" \
+        $part -> x0 y0 x1 y1 layer]} {
+      error "ECO detail: a violation of $file has no box: [string trim $part]"
+    }
+    lappend violations [list [lsort -unique $nets] [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+      [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] $layer]
   }
-  return [list $count [lsort -unique $names]]
+  return $violations
+}
+
+# The routing layers next to a layer and the layer itself
+proc near_layers {name} {
+  set layers [lmap layer [eco1_layers Metal1 TopMetal2] {$layer getName}]
+  set index [lsearch -exact $layers $name]
+  if {$index < 0} {
+    return [list $name]
+  }
+  return [lrange $layers [expr {max(0, $index - 1)}] [expr {$index + 1}]]
+}
+
+# The held nets with a wire shape within a margin of global-route cells round a violation's box, on its
+# layer or a layer next to it. A violation that names no held net, such as a short to a supply strap,
+# is held in place by the held wires round it, which the router cannot move.
+proc held_near {violations margin} {
+  set boxes {}
+  foreach violation $violations {
+    lassign $violation nets x0 y0 x1 y1 layer
+    lappend boxes [list {*}[grid_box $x0 $y0 [expr {$x1 + 1}] [expr {$y1 + 1}] $margin] [near_layers $layer]]
+  }
+  set found {}
+  dict for {name value} $::held {
+    set net [$::block findNet $name]
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          set shape_layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set shape_layers [list [[$sbox getTechLayer] getName]]
+        }
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1 layers
+          if {[$sbox xMax] < $bx0 || [$sbox xMin] > $bx1 || [$sbox yMax] < $by0 || [$sbox yMin] > $by1} {
+            continue
+          }
+          foreach layer $shape_layers {
+            if {$layer in $layers} {
+              lappend found $name
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
 }
 
 # The nets released by the rounds before
@@ -186,30 +249,55 @@ if {[file exists $::results/${eco_input}_released.txt]} {
   set released [lsearch -all -inline -not -exact [read_names $::results/${eco_input}_released.txt] {}]
 }
 
-# A round: route, then release the held nets that the violations left name. It hands on the nets still
-# held, the nets released so far, and its count of violations and of nets released. Violations that name
-# no held net, such as shorts to the supply straps, are left to the last session, in which every net is
-# free to move.
+# A round: route, then release the held nets that the violations left name, and, round each violation
+# that names no held net (a short to a supply strap, say), the held nets whose wires lie within one
+# global-route cell of it, or two or three where the nearer ones are all released already. It hands on
+# the nets still held, the nets released so far, and its count of violations and of nets released.
+# Violations that no release reaches are left to the last session, in which every net is free to move.
 if {$eco_round ne "final"} {
   set report $reports/${eco_output}_drc.rpt
   clear_pin_access
   detailed_route -output_drc $report -droute_end_iter $held_iterations
-  lassign [report_violations $report] count names
-  set freed 0
-  foreach name $names {
-    if {[dict exists $held $name]} {
-      release $name
-      dict unset held $name
-      lappend released $name
-      incr freed
+  set violations [report_violations $report]
+  set named {}
+  set unnamed {}
+  foreach violation $violations {
+    set held_nets {}
+    foreach name [lindex $violation 0] {
+      if {[dict exists $held $name]} {
+        lappend held_nets $name
+      }
+    }
+    if {[llength $held_nets] > 0} {
+      lappend named {*}$held_nets
+    } else {
+      lappend unnamed $violation
     }
   }
-  puts "ECO detail: round $eco_round left $count violations, released $freed held nets named in them,\
-    [llength $released] in all"
+  set near {}
+  if {[llength $unnamed] > 0} {
+    foreach margin {1 2 3} {
+      set near [held_near $unnamed $margin]
+      if {[llength $near] > 0} {
+        puts "ECO detail: [llength $unnamed] violations name no held net; [llength $near] held nets lie within\
+          $margin global-route cells of them"
+        break
+      }
+    }
+  }
+  set freed 0
+  foreach name [lsort -unique [concat $named $near]] {
+    release $name
+    dict unset held $name
+    lappend released $name
+    incr freed
+  }
+  puts "ECO detail: round $eco_round left [llength $violations] violations ([llength $unnamed] naming no held\
+    net), released $freed held nets, [llength $released] in all"
   write_names $::results/${eco_output}_held.txt [dict keys $held]
   write_names $::results/${eco_output}_released.txt $released
   set handle [open $::results/${eco_output}_status.txt w]
-  puts $handle "$count $freed"
+  puts $handle "[llength $violations] $freed"
   close $handle
   save_stage $eco_output
   exit 0
@@ -228,7 +316,7 @@ if {$count != 0} {
   puts "ECO detail: $count violations after the last round, routing again with no net held"
   set report $reports/${eco_output}_drc_free.rpt
   detailed_route -output_drc $report
-  lassign [report_violations $report] count names
+  set count [llength [report_violations $report]]
   if {$count != 0} {
     puts "ERROR: the detailed route left $count violations"
     exit 1
