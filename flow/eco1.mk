@@ -172,7 +172,8 @@ ECO_BLOCK_CHECKS := clock-check scan-sim scan-sim-fault occ-sim-sdf occ-sim-sdf-
 ECO_SOURCE_CHECKS := xprop xprop-fault latency
 ECO_CHECK_ORDER := clock-check clock-check-fault scan-sim scan-sim-fault occ-sim-sdf occ-sim-sdf-fault \
 	crossings-table crossings-table-fault xprop xprop-fault latency latency-netlist settings-race \
-	settings-race-fault settings-race-gate-fault
+	settings-race-fault settings-race-gate-fault settings-race-netlist settings-race-netlist-fault \
+	settings-race-netlist-gate-fault
 
 # The base rules run on the ECO block in a make of their own, with their build folders under
 # $(ECO_CHECKS). Each ECO stage file that a base rule names is marked old, since the base rules
@@ -184,13 +185,18 @@ ECO_MAKE_FLAGS = --no-print-directory $(ECO_OLD) BUILD=$(ECO_CHECKS) RESULTS=$(E
 
 .PHONY: eco1-final eco1-checks eco1-views eco1-pin-table eco1-pin-table-fault eco1-clock-check-fault \
 	$(addprefix eco1-,$(ECO_BLOCK_CHECKS) $(ECO_SOURCE_CHECKS)) eco1-settings-race eco1-settings-race-fault \
-	eco1-settings-race-gate-fault
+	eco1-settings-race-gate-fault eco1-settings-race-netlist eco1-settings-race-netlist-fault \
+	eco1-settings-race-netlist-gate-fault
 
-# The settings exchange bench runs on the patched sources, and its fault checks on release 1.0's and on the
-# patched sources without the synchronized clear of the exchange
+# The settings exchange bench runs on the patched sources and on the ECO block's final netlist, and its fault
+# checks on release 1.0's sources and netlist and on the patched sources and their synthesis without the
+# synchronized clear of the exchange
 eco1-settings-race: settings-race
 eco1-settings-race-fault: settings-race-fault
 eco1-settings-race-gate-fault: settings-race-gate-fault
+eco1-settings-race-netlist: settings-race-netlist
+eco1-settings-race-netlist-fault: settings-race-netlist-fault
+eco1-settings-race-netlist-gate-fault: settings-race-netlist-gate-fault
 
 # The finished ECO block is read where it is and never built from here
 eco1-final:

@@ -13,6 +13,8 @@ import sys
 import threading
 import time
 
+import settings_netlist
+
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 BENCH = os.path.join(ROOT, "tests", "settings", "settings_race_tb.sv")
 KIT = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
@@ -164,12 +166,29 @@ def compile_bench(build, name, paths, defines):
     return output
 
 
+def netlist_builds(build, netlist_path, seed):
+    """Zero-delay and skewed builds of a gate-level netlist, each on its own copy."""
+    models = settings_netlist.read_models([path for path in KIT_MODELS if "behavioral" not in path])
+    print(f"settings race: reading {netlist_path}")
+    netlist = settings_netlist.Netlist(netlist_path, models)
+    print(f"settings race: {len(netlist.cells)} cells, {len(netlist.flops)} flops")
+    builds = {}
+    for name, skewed in (("netlist", False), ("netlist_skew", True)):
+        copy = os.path.join(build, name + ".v")
+        settings_netlist.netlist_copy(netlist, copy, skewed, seed)
+        defines = ["NETLIST"] + (["RESET_SKEW"] if skewed else [])
+        builds[name] = compile_bench(build, name, [copy], defines)
+    return builds
+
+
 def run_one(name, vvp, log, plusargs):
     start = time.monotonic()
     lines = []
     failures = 0
-    with subprocess.Popen(["vvp", "-n", vvp] + plusargs, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                          text=True) as process:
+    # vvp buffers its output into a pipe, which would hold a netlist run's progress until its end
+    line_buffered = ["stdbuf", "-oL"] if shutil.which("stdbuf") else []
+    with subprocess.Popen(line_buffered + ["vvp", "-n", vvp] + plusargs, stdout=subprocess.PIPE,
+                          stderr=subprocess.STDOUT, text=True) as process:
         for line in process.stdout:
             line = line.rstrip("\n")
             lines.append(line)
@@ -202,7 +221,11 @@ def main():
     parser.add_argument("--expect-gate-race", action="store_true",
                         help="run only the gate delay build and succeed only if its hresetn sweep shows mixed "
                              "settings or a take within 5 ns of a change")
-    parser.add_argument("--skew-seed", type=int, default=1, help="seed of the transfer bit and settings bit delays")
+    parser.add_argument("--netlist", help="gate-level netlist to run the hresetn sweep on, zero delay and skewed")
+    parser.add_argument("--expect-mixed", action="store_true",
+                        help="with --netlist, succeed only if the skewed run shows mixed settings")
+    parser.add_argument("--skew-seed", type=int, default=1,
+                        help="seed of the transfer bit, settings bit and netlist hresetn load delays")
     parser.add_argument("--plusargs", default="", help="more plusargs for every run, with spaces")
     parser.add_argument("-j", "--jobs", type=int, default=3)
     args = parser.parse_args()
@@ -210,21 +233,30 @@ def main():
     build = os.path.abspath(args.build)
     shutil.rmtree(build, ignore_errors=True)
     os.makedirs(build)
-    paths = sources(args.design_json, args.rtl)
-    print(f"settings race: block sources from {os.path.dirname(paths[-1])}")
-
-    # build with zero delay, with delayed transfer bits and with a late reset at the transfer register load
     extra = args.plusargs.split()
     runs = {}
-    if not args.expect_gate_race:
-        plain = compile_bench(build, "plain", paths, [])
-        delayed = compile_bench(build, "delayed", delayed_copy(build, paths), ["SKEWED_TRANSFER"])
-        runs["hresetn"] = (plain, ["+only=hresetn"] + extra)
-        runs["hresetn_delayed"] = (delayed, ["+only=hresetn", f"+skew_seed={args.skew_seed}"] + extra)
-        runs["first_exchange"] = (plain, ["+only=first"] + extra)
-    if not args.expect_race or args.expect_gate_race:
-        gate = compile_bench(build, "gate_delay", gate_delay_copy(build, paths, args.skew_seed), ["GATE_DELAY"])
-        runs["hresetn_gate_delay"] = (gate, ["+only=hresetn"] + extra)
+    if args.expect_mixed and not args.netlist:
+        sys.exit("settings race: --expect-mixed needs --netlist")
+
+    # build a netlist with zero delay and with skewed hresetn loads and settings bits
+    if args.netlist:
+        builds = netlist_builds(build, os.path.abspath(args.netlist), args.skew_seed)
+        runs["hresetn"] = (builds["netlist"], ["+only=hresetn"] + extra)
+        runs["hresetn_skew"] = (builds["netlist_skew"], ["+only=hresetn"] + extra)
+
+    # build RTL with zero delay, with delayed transfer bits and with a late reset at the transfer register load
+    else:
+        paths = sources(args.design_json, args.rtl)
+        print(f"settings race: block sources from {os.path.dirname(paths[-1])}")
+        if not args.expect_gate_race:
+            plain = compile_bench(build, "plain", paths, [])
+            delayed = compile_bench(build, "delayed", delayed_copy(build, paths), ["SKEWED_TRANSFER"])
+            runs["hresetn"] = (plain, ["+only=hresetn"] + extra)
+            runs["hresetn_delayed"] = (delayed, ["+only=hresetn", f"+skew_seed={args.skew_seed}"] + extra)
+            runs["first_exchange"] = (plain, ["+only=first"] + extra)
+        if not args.expect_race or args.expect_gate_race:
+            gate = compile_bench(build, "gate_delay", gate_delay_copy(build, paths, args.skew_seed), ["GATE_DELAY"])
+            runs["hresetn_gate_delay"] = (gate, ["+only=hresetn"] + extra)
     start = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {name: pool.submit(run_one, name, vvp, os.path.join(build, name + ".log"), plusargs)
@@ -242,6 +274,16 @@ def main():
         print(f"{name}: {lines[name]} ({result['seconds']:.0f} s)")
     print(f"settings race: {time.monotonic() - start:.0f} s of simulation, logs in {build}")
 
+    if args.expect_mixed:
+        mix = any(line.startswith("SETTINGS FAIL: ") and " holds " in line and " after a take " in line
+                  for line in results["hresetn_skew"]["lines"])
+        finished = all(not line.endswith(": no result line") for line in lines.values())
+        if mix and finished and not passed["hresetn_skew"]:
+            print("SETTINGS NETLIST RACE SHOWN: mixed settings with skewed hresetn loads and settings bits")
+            return 0
+        print(f"SETTINGS NETLIST RACE MISSED: mixed settings {'seen' if mix else 'not seen'} in the skewed run"
+              f"{'' if finished else ', a run ended without a result line'}")
+        return 1
     if args.expect_gate_race:
         gate_lines = results["hresetn_gate_delay"]["lines"]
         race = any(" took its transfer word " in line for line in gate_lines)

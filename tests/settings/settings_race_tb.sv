@@ -2,6 +2,44 @@
 `timescale 1ns/1fs
 `include "tb/fretsaw_clock.svh"
 
+// Signals watched in the block. A netlist build reads them from probes that the runner adds to its copy of the
+// netlist, made from the flops' outputs.
+`ifdef NETLIST
+`define HIT_TRANSFER dut.probe_hit_transfer
+`define CORE_TRANSFER dut.probe_core_transfer
+`define HIT_REQUEST dut.probe_hit_request
+`define CORE_REQUEST dut.probe_core_request
+`define HIT_CLOSED dut.probe_hit_closed
+`define CORE_CLOSED dut.probe_core_closed
+`define HIT_IN_RESET dut.probe_hit_in_reset
+`define CORE_IN_RESET dut.probe_core_in_reset
+`define HIT_PORT_CLOCK dut.probe_hit_clock
+`define CORE_PORT_CLOCK dut.probe_core_clock
+`define HIT_PORT_RESET_N dut.probe_hit_reset_n
+`define CORE_PORT_RESET_N dut.probe_core_reset_n
+`define HIT_EXCHANGE dut.probe_hit_exchange
+`define CORE_EXCHANGE dut.probe_core_exchange
+`define HIT_SETTINGS dut.probe_hit_settings
+`define CORE_SETTINGS dut.probe_core_settings
+`else
+`define HIT_TRANSFER dut.u_ahb_regs.hit_transfer
+`define CORE_TRANSFER dut.u_ahb_regs.core_transfer
+`define HIT_REQUEST dut.u_ahb_regs.hit_request
+`define CORE_REQUEST dut.u_ahb_regs.core_request
+`define HIT_CLOSED dut.u_ahb_regs.hit_exchange_closed
+`define CORE_CLOSED dut.u_ahb_regs.core_exchange_closed
+`define HIT_IN_RESET dut.u_ahb_regs.hit_in_reset
+`define CORE_IN_RESET dut.u_ahb_regs.core_in_reset
+`define HIT_PORT_CLOCK dut.u_settings_hit.clk
+`define CORE_PORT_CLOCK dut.u_settings_core.clk
+`define HIT_PORT_RESET_N dut.u_settings_hit.rst_n
+`define CORE_PORT_RESET_N dut.u_settings_core.rst_n
+`define HIT_EXCHANGE dut.u_settings_hit.exchange
+`define CORE_EXCHANGE dut.u_settings_core.exchange
+`define HIT_SETTINGS dut.u_settings_hit.settings
+`define CORE_SETTINGS dut.u_settings_core.settings
+`endif
+
 module settings_race_tb;
 
   localparam real HIT_PERIOD = 6.2375;
@@ -18,6 +56,13 @@ module settings_race_tb;
   localparam int  FAST_RESET_CYCLES = 16;
   localparam int  HIT = 0;
   localparam int  CORE = 1;
+  // The runner's netlist copies give every flop output 0.1 ns, so a value that a clock edge sets is read
+  // after that.
+`ifdef NETLIST
+  localparam real OUTPUT_SETTLE = 0.2;
+`else
+  localparam real OUTPUT_SETTLE = 0.001;
+`endif
 
   `FRETSAW_CLOCK(clk_hit, HIT_PERIOD, 1.1, 1'b1)
   `FRETSAW_CLOCK(clk_core, CORE_PERIOD, 2.9, 1'b1)
@@ -104,8 +149,8 @@ module settings_race_tb;
 
   // Both ports' transfer words are carried through bench delays, one fixed delay per bit, in a build whose
   // copy of fretsaw_trm connects the ports to hit_transfer_delayed and core_transfer_delayed.
-  localparam int HIT_WIDTH = $bits(dut.hit_transfer);
-  localparam int CORE_WIDTH = $bits(dut.core_transfer);
+  localparam int HIT_WIDTH = $bits(`HIT_TRANSFER);
+  localparam int CORE_WIDTH = $bits(`CORE_TRANSFER);
 
   int skew_seed = 0;
   real hit_delay [HIT_WIDTH];
@@ -203,33 +248,33 @@ module settings_race_tb;
                    phase_label));
   endtask
 
-  always @(dut.u_ahb_regs.hit_transfer)
+  always @(`HIT_TRANSFER)
     note_change(HIT);
 
-  always @(dut.u_ahb_regs.core_transfer)
+  always @(`CORE_TRANSFER)
     note_change(CORE);
 
   // A port takes the word at an edge where its exchange is open and its reset is released.
-  always @(posedge dut.u_settings_hit.clk)
-    if (dut.u_settings_hit.rst_n === 1'b1 && dut.u_settings_hit.exchange === 1'b1) begin : hit_take
+  always @(posedge `HIT_PORT_CLOCK)
+    if (`HIT_PORT_RESET_N === 1'b1 && `HIT_EXCHANGE === 1'b1) begin : hit_take
       logic [63:0] previous;
-      previous = dut.u_settings_hit.settings;
+      previous = `HIT_SETTINGS;
       note_take(HIT);
-      @(negedge dut.u_settings_hit.clk);
-      judge_settings(HIT, previous, dut.u_settings_hit.settings);
+      @(negedge `HIT_PORT_CLOCK);
+      judge_settings(HIT, previous, `HIT_SETTINGS);
     end
 
-  always @(posedge dut.u_settings_core.clk)
-    if (dut.u_settings_core.rst_n === 1'b1 && dut.u_settings_core.exchange === 1'b1) begin : core_take
+  always @(posedge `CORE_PORT_CLOCK)
+    if (`CORE_PORT_RESET_N === 1'b1 && `CORE_EXCHANGE === 1'b1) begin : core_take
       logic [63:0] previous;
-      previous = dut.u_settings_core.settings;
+      previous = `CORE_SETTINGS;
       note_take(CORE);
-      @(negedge dut.u_settings_core.clk);
-      judge_settings(CORE, previous, dut.u_settings_core.settings);
+      @(negedge `CORE_PORT_CLOCK);
+      judge_settings(CORE, previous, `CORE_SETTINGS);
     end
 
   function automatic logic [63:0] settings_of(input int domain);
-    return domain == HIT ? 64'(dut.u_settings_hit.settings) : 64'(dut.u_settings_core.settings);
+    return domain == HIT ? 64'(`HIT_SETTINGS) : 64'(`CORE_SETTINGS);
   endfunction
 
   real last_hclk_edge = 0.0;
@@ -306,9 +351,9 @@ module settings_race_tb;
     fork
       begin
         if (domain == HIT)
-          @(dut.u_ahb_regs.hit_request);
+          @(`HIT_REQUEST);
         else
-          @(dut.u_ahb_regs.core_request);
+          @(`CORE_REQUEST);
         seen = 1'b1;
       end
       #(LOAD_TIMEOUT);
@@ -328,17 +373,17 @@ module settings_race_tb;
     bit   toggled;
     bit   closed;
     real  first;
-    start_request = domain == HIT ? dut.u_ahb_regs.hit_request : dut.u_ahb_regs.core_request;
+    start_request = domain == HIT ? `HIT_REQUEST : `CORE_REQUEST;
     toggled = 1'b0;
     first = -1.0;
     while (first < 0.0 && $realtime - left < LOAD_TIMEOUT) begin
       @(posedge hclk);
-      closed = domain == HIT ? dut.u_ahb_regs.hit_exchange_closed && !dut.u_ahb_regs.hit_in_reset
-                             : dut.u_ahb_regs.core_exchange_closed && !dut.u_ahb_regs.core_in_reset;
+      closed = domain == HIT ? `HIT_CLOSED && !`HIT_IN_RESET
+                             : `CORE_CLOSED && !`CORE_IN_RESET;
       if (toggled && closed)
         first = $realtime - left;
-      #0.001;
-      if ((domain == HIT ? dut.u_ahb_regs.hit_request : dut.u_ahb_regs.core_request) !== start_request)
+      #(OUTPUT_SETTLE);
+      if ((domain == HIT ? `HIT_REQUEST : `CORE_REQUEST) !== start_request)
         toggled = 1'b1;
     end
     if (first < 0.0)
@@ -426,7 +471,8 @@ module settings_race_tb;
                CROSSING_BOUND, " in %0d phases %s (nearest %s)", phases_near[HIT], domain_name[HIT],
                nearest(nearest_take[HIT]), " and %0d phases %s (nearest %s)", phases_near[CORE], domain_name[CORE],
                nearest(nearest_take[CORE]), ", mixed settings %0d %s and %0d %s", mixed[HIT], domain_name[HIT],
-               mixed[CORE], domain_name[CORE], ", %0d failures in all", errors - errors_before);
+               mixed[CORE], domain_name[CORE], " in %0d %s and %0d %s takes", takes[HIT], domain_name[HIT],
+               takes[CORE], domain_name[CORE], ", %0d failures in all", errors - errors_before);
   endtask
 
   // time the first exchange after each fast reset, hclk running
@@ -487,9 +533,9 @@ module settings_race_tb;
           @(posedge clk_hit);
         else
           @(posedge clk_core);
-        #0.001;
+        #(OUTPUT_SETTLE);
         if (settings_of(domain) !== '0)
-          first = $realtime - 0.001 - left;
+          first = $realtime - OUTPUT_SETTLE - left;
       end
       if (first < 0.0) begin
         fail($sformatf("%s took no settings within %0.0f ns after leaving reset%s", domain_name[domain], LOAD_TIMEOUT,
@@ -555,6 +601,8 @@ module settings_race_tb;
       sweep_hresetn(", transfer bits delayed");
 `elsif GATE_DELAY
       sweep_hresetn(", hresetn late at the transfer load");
+`elsif RESET_SKEW
+      sweep_hresetn(", hresetn and settings bits skewed");
 `else
       sweep_hresetn("");
 `endif
