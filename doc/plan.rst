@@ -883,9 +883,11 @@ own, since a router that has run in a session keeps the nets that it read,
 until a round leaves no violation or releases no net. A violation that
 names no held net, such as a short to a supply strap, is boxed in by held
 wires that the router cannot move, so the round releases the held nets with
-a wire shape on the violation's layer or a layer next to it within one
-global-route cell of it, or within two or three cells when the nearer ones
-are released already. The nets still held
+a wire shape on the violation's layer or a layer next to it within 0.5 um
+of it, or within 1 or 2 um when the nearer ones are released already. Round
+the five shorts to the supply straps that run E6's rounds left, release
+1.0's detailed route has 4, 20 and 61 nets within those distances, where one
+global-route cell round them would hold 366. The nets still held
 then become regular again with their wires unchanged, and should violations
 remain, the router runs once more with no net held. With held
 nets in the block the router writes back no pin access for their pins, so

@@ -202,14 +202,16 @@ proc near_layers {name} {
   return [lrange $layers [expr {max(0, $index - 1)}] [expr {$index + 1}]]
 }
 
-# The held nets with a wire shape within a margin of global-route cells round a violation's box, on its
-# layer or a layer next to it. A violation that names no held net, such as a short to a supply strap,
-# is held in place by the held wires round it, which the router cannot move.
-proc held_near {violations margin} {
+# The held nets with a wire shape within a halo (um) round a violation's box, on its layer or a layer
+# next to it. A violation that names no held net, such as a short to a supply strap, is held in place by
+# the held wires round it, which the router cannot move.
+proc held_near {violations halo_um} {
+  set halo [expr {round($halo_um * [$::block getDbUnitsPerMicron])}]
   set boxes {}
   foreach violation $violations {
     lassign $violation nets x0 y0 x1 y1 layer
-    lappend boxes [list {*}[grid_box $x0 $y0 [expr {$x1 + 1}] [expr {$y1 + 1}] $margin] [near_layers $layer]]
+    lappend boxes [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}] \
+      [near_layers $layer]]
   }
   set found {}
   dict for {name value} $::held {
@@ -250,8 +252,10 @@ if {[file exists $::results/${eco_input}_released.txt]} {
 }
 
 # A round: route, then release the held nets that the violations left name, and, round each violation
-# that names no held net (a short to a supply strap, say), the held nets whose wires lie within one
-# global-route cell of it, or two or three where the nearer ones are all released already. It hands on
+# that names no held net (a short to a supply strap, say), the held nets whose wires lie within 0.5 um of
+# it, or 1 or 2 um where the nearer ones are all released already. Round the boxes of run E6's five
+# shorts over bank 4's SRAM, release 1.0's detailed route has 4 nets within 0.5 um, 20 within 1 um and
+# 61 within 2 um, but 366 within one global-route cell (7.2 um). It hands on
 # the nets still held, the nets released so far, and its count of violations and of nets released.
 # Violations that no release reaches are left to the last session, in which every net is free to move.
 if {$eco_round ne "final"} {
@@ -276,11 +280,11 @@ if {$eco_round ne "final"} {
   }
   set near {}
   if {[llength $unnamed] > 0} {
-    foreach margin {1 2 3} {
-      set near [held_near $unnamed $margin]
+    foreach halo {0.5 1 2} {
+      set near [held_near $unnamed $halo]
       if {[llength $near] > 0} {
         puts "ECO detail: [llength $unnamed] violations name no held net; [llength $near] held nets lie within\
-          $margin global-route cells of them"
+          $halo um of them"
         break
       }
     }
