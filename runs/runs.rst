@@ -320,6 +320,16 @@ A dash marks a figure that was not measured at that stage.
      - 0
      - 1,361,123
      - ``r13_rebuild.rst``
+   * - R14
+     - c5aa15a
+     - detailed routing (byte-identical to R10 at every saved stage), rebuild of release 1.0 from an empty build folder at 12 threads; antenna rounds unfinished
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r14_rebuild.rst``
    * - E2a
      - 328f438
      - patch only, the chip identifier and four repairs on a copy of R13's ``4_2_cts_shift``: 279 cells added
