@@ -330,6 +330,16 @@ A dash marks a figure that was not measured at that stage.
      - \-
      - \-
      - ``r14_rebuild.rst``
+   * - R15
+     - cae3218
+     - rebuild of release 1.0 from an empty build folder at 12 threads, byte-identical to R10 at every saved stage; unfinished (see its record for the stage reached)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``r15_rebuild.rst``
    * - E2a
      - 328f438
      - patch only, the chip identifier and four repairs on a copy of R13's ``4_2_cts_shift``: 279 cells added
@@ -390,6 +400,16 @@ A dash marks a figure that was not measured at that stage.
      - 5
      - \-
      - ``e6_eco1.rst``
+   * - E7
+     - cae3218
+     - patch to detailed route on a copy of R15's ``5_2_route_unrepaired``, held route with kept wires: four rounds, no violation left, 965 nets with new or changed wires
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``e7_trial_detail.rst``
    * - E1
      - 63fa2e5
      - GDS, the chip identifier ECO on R10's finished block
@@ -520,6 +540,13 @@ E6 is E5's patch with the detailed route that holds every routed net as a
 special net and releases only the nets that a round's violations name
 (``e6_eco1.rst``). Its row gives the router's count after the third round;
 it has no finished block.
+
+R15 builds release 1.0 again from an empty build folder at commit cae3218,
+since R14's build folder went with its machine (``r15_rebuild.rst``). E7
+ran the ECO's stages up to the end of the held detailed route on a copy of
+R15's detailed route before its antenna repair (``e7_trial_detail.rst``);
+its row gives the router's count after its last round, and its figures are
+that unfinished base's.
 
 E1 is the chip identifier ECO on R10's finished block (``eco1.rst``): 268
 cells added in free sites, no base cell moved, 629 nets routed again. Its
