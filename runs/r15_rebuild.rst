@@ -14,7 +14,7 @@ Stages
 ------
 
 ============================== ================================ ===============
-Stage                          md5 of R10, R13, R14 and R15     R15 saved it at
+Stage                          md5 of R15, equal to R10's       R15 saved it at
 ============================== ================================ ===============
 ``1_synth.v``                  c7d1d88eaf9294d6cfdff3d1525f47de 22:31
 ``2_floorplan.odb``            7d261ea597743966d8fe8aca0be1d724 22:31
@@ -24,18 +24,29 @@ Stage                          md5 of R10, R13, R14 and R15     R15 saved it at
 ``4_cts.odb``                  1a4493a0e77eb9837b7c02a6138cce82 23:03
 ``5_1_grt.odb``                5ad3fb3df3da796aeb7fe04d3afe08c9 23:14
 ``5_2_route_unrepaired.odb``   f403000f8179822a075b41775d5906e2 00:25
+``5_2_route.odb``              060eba02b41d5cd69ef560128e9c1382 03:24
+``6_1_fill.odb``               df3c58b053043ff038267a6f1c43c28c 03:24
+``6_2_eco_shift.odb``          a89529357043d99b9857187f0dca470a 03:27
 ============================== ================================ ===============
 
 R15's ``3_1_global_place.odb`` has md5 36b16cd5b1f4e22193f5198c67f3b4e3,
 which no earlier record gives. The detailed route took 1 h 11 min.
 
-The stages' md5s are R10's, R13's and R14's as their records give them
-(the global-route stages by their first eight digits in R13's record).
+Each md5 equals R10's and R13's as their records give them (the stages
+from the floorplan to the global route by their first eight digits in
+R13's record), and R14's for every stage that R14 saved, through
+``5_2_route_unrepaired.odb``.
 
-The antenna rounds (``5_2_route``) started at 00:25 on 31 December, and
-their first round found 148 nets over the ratio, as R13's and R14's did.
-Left for the stages after them: fill, both ECO rounds, the routed ECO stage
-and the final database. The same command in the same clone goes on from
-the last saved database. In a fresh checkout the sources are newer than
-the saved databases, so make starts again from synthesis unless the
-databases are marked up to date first, in stage order.
+The antenna rounds (``5_2_route``) ran from 00:25 to 03:24 on 31
+December, the same three rounds as R13's: 148 nets over the ratio and 316
+diodes, then 15 nets and 36 diodes, then 4 nets and 4 diodes, after which
+no net was over the ratio. The first ECO round's functional repair
+(``6_2_eco``) started at 03:27 and was still running when this record was
+written; R13's took 2 h 16 min.
+
+Left for the stages after it: both ECO rounds' functional repairs, the
+second round's shift repair, the routed ECO stage and the final database.
+The same command in the same clone goes on from the last saved database.
+In a fresh checkout the sources are newer than the saved databases, so
+make starts again from synthesis unless the databases are marked up to
+date first, in stage order.

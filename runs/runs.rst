@@ -332,7 +332,7 @@ A dash marks a figure that was not measured at that stage.
      - ``r14_rebuild.rst``
    * - R15
      - cae3218
-     - rebuild of release 1.0 from an empty build folder at 12 threads, byte-identical to R10 at every saved stage; unfinished (see its record for the stage reached)
+     - first ECO round's shift repair (byte-identical to R10 at every saved stage, antenna rounds and fill among them), rebuild of release 1.0 from an empty build folder at 12 threads; its functional repair unfinished
      - \-
      - \-
      - \-
